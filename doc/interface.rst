@@ -37,9 +37,14 @@ port            direction  description
 
 Each reset is passed through a two-stage synchronizer in its own domain,
 and every flip-flop of that domain is reset synchronously from its output.
-A domain is *in reset* from the first of its clock edges that samples the
-reset pin low until two edges after the first edge that samples it high.
-Hold a reset low for at least four cycles of its own clock. The SRAM
+Call the first clock edge that samples the reset pin low ``E``, and the
+first that samples it high again ``H``. The domain is *in reset* from the
+edge after ``E`` up to and including edge ``H + 1``, and works normally
+from edge ``H + 2``. Ready and acknowledge outputs fall right after edge
+``E``, so no transfer is offered while the domain is in reset. A transfer
+or key that was taken at edge ``E`` is dropped with the rest of the
+domain's state. Hold a reset low for at least four cycles of its own
+clock. The SRAM
 contents are not reset.
 
 Either reset can be applied alone while the other domain runs. What each
@@ -188,8 +193,13 @@ Operations:
   as segment ``write_segment`` of the staged entry. Segments at or above
   ``L`` are ignored. The transfer with ``write_last`` = 1 also samples
   ``write_way``, ``write_row``, ``write_action`` and ``write_entry_valid``
-  and starts the commit. A segment that was not sent since the last commit
-  is written as zero.
+  and starts the commit. The entry is committed only if every segment from
+  0 to ``L - 1`` was received since the buffer was last emptied. Otherwise
+  the operation is dropped at its last transfer and ``FLAGS.entry_dropped``
+  is set. The buffer is emptied by the end of a commit, by a drop (a
+  ``MODE`` write, a clear, a delete or action update, an abandon) and by a
+  core reset, so a sender that loses part of an entry to one of these
+  never commits a mixture of old and new segments.
 * **Delete** (``write_operation`` = 1, ``write_last`` = 1). Writes the
   head of ``write_way`` at ``write_row`` invalid. Other fields are not
   used, and any staged segments are dropped.
@@ -225,7 +235,9 @@ word is written in one free cycle with version 0. For ``L`` > 1:
 If the head read is uncorrectable, the head is first written invalid with
 version 0, and steps 2 and 3 follow with version 1. An action update reads
 the head and rewrites it ``R`` or more cycles later. If that read is
-uncorrectable, the head is written invalid with version 0. A delete writes
+uncorrectable, the head is written invalid with version 0. In both cases
+``FLAGS.head_invalidated`` is set, so that software learns that the entry
+was lost or rewritten from scratch. A delete writes
 the head alone, all fields 0, in one free cycle. No operation reads a word
 twice, so every operation ends within a bounded number of free cycles.
 
@@ -274,9 +286,18 @@ Resets on the register port:
   request. An access that the core had not performed when the management
   reset began is dropped. One that it had performed keeps its effect.
 * While the core is in reset, a request waits. It is performed after the
-  core leaves reset. If the core had performed it before the reset, it is
-  performed again on the reset state, which is harmless because the
-  reset has already undone its effect.
+  core leaves reset. An access that the core performed before the reset is
+  answered once, with the data it read then, and is never performed again.
+  To allow this, the core's request synchronizer, its acknowledge register
+  and its response data register are not cleared by the core reset. They
+  follow the request instead: the acknowledge falls when the synchronized
+  request falls, also during a core reset, and the request is low while
+  the management domain is in reset, so these registers have known values
+  after power-up. The effect of a write that was performed before the
+  reset is undone by the reset, as for any register.
+* A management reset clears the request but not the held address, write
+  flag and write data, because the core can still perform the access in
+  the two core cycles by which its synchronizer lags.
 
 Registers
 ---------
@@ -285,38 +306,39 @@ All registers live in the core domain and are reset by the core reset.
 Reads of unlisted addresses return 0, and writes to them are ignored.
 Bits not listed read 0.
 
-=========  ======================  =====  ==================================================
-address    name                    type   fields
-=========  ======================  =====  ==================================================
-``0x00``   ``CONTROL``             RW     [0] ``enable``
-``0x01``   ``MODE``                RW     [1:0] ``chain``: 0 for L = 1, 1 for L = 2, 2 for L = 4
-``0x02``   ``STATUS``              RO     [0] ``clear_required``, [1] ``clear_running``,
-                                          [2] ``indirect_busy``, [3] staging owned by the
-                                          register port, [4] staging owned by the write port
-``0x03``   ``FLAGS``               W1C    [0] ``locked``, [1] ``enable_refused``,
-                                          [2] ``indirect_refused``, [3] ``clear_refused``,
-                                          [4] ``mode_refused``
-``0x04``   ``COMMAND``             WO     [0] start a table clear
-``0x08``   ``SEED0``               RW     seeds of units 0 to 3, unit 0 in [7:0]
-``0x09``   ``SEED1``               RW     seeds of units 4 to 7
-``0x0A``   ``SEED2``               RW     seeds of units 8 and 9
-``0x10``   ``KEY_MASK0`` to        RW     key mask bits 31:0 at ``0x10`` up to bits
-``0x1C``   ``KEY_MASK12``                 415:384 at ``0x1C``
-``0x20``   ``LOOKUP_COUNT``        RW     keys looked up
-``0x21``   ``HIT_COUNT``           RW     lookups that hit
-``0x22``   ``CORRECTED_COUNT``     RW     lookups in which a block of a way corrected an error
-``0x23``   ``UNCORRECTABLE_COUNT`` RW     lookups in which a block of a way read an
-                                          uncorrectable word
-``0x24``   ``COMMIT_COUNT``        RW     entry, delete and action operations that ended
-``0x25``   ``STARVED_COUNT``       RW     cycles in which the write unit waited for a free
-                                          SRAM cycle and a lookup took it
-``0x30``   ``IND_ADDR``            RW     [7:0] row, [11:8] block, [15:12] way, [17:16] segment
-``0x31``   ``IND_CMD``             WO     [2:0] operation, [3] last, [4] entry valid
-``0x32``   ``IND_STATUS``          RO     [0] ``busy``, [1] last read corrected, [2] last
-                                          read uncorrectable
-``0x34``   ``IND_DATA0`` to        RW     128-bit data word, bits 31:0 at ``0x34``
+=========  =======================  =====  ==================================================
+address    name                     type   fields
+=========  =======================  =====  ==================================================
+``0x00``   ``CONTROL``              RW     [0] ``enable``
+``0x01``   ``MODE``                 RW     [1:0] ``chain``: 0 for L = 1, 1 for L = 2, 2 for L = 4
+``0x02``   ``STATUS``               RO     [0] ``clear_required``, [1] ``clear_running``,
+                                           [2] ``indirect_busy``, [3] staging owned by the
+                                           register port, [4] staging owned by the write port
+``0x03``   ``FLAGS``                W1C    [0] ``locked``, [1] ``enable_refused``,
+                                           [2] ``indirect_refused``, [3] ``clear_refused``,
+                                           [4] ``mode_refused``, [5] ``entry_dropped``,
+                                          [6] ``head_invalidated``
+``0x04``   ``COMMAND``              WO     [0] start a table clear
+``0x08``   ``SEED0``                RW     seeds of units 0 to 3, unit 0 in [7:0]
+``0x09``   ``SEED1``                RW     seeds of units 4 to 7
+``0x0A``   ``SEED2``                RW     seeds of units 8 and 9
+``0x10``   ``KEY_MASK0`` to         RW     key mask bits 31:0 at ``0x10`` up to bits
+``0x1C``   ``KEY_MASK12``                  415:384 at ``0x1C``
+``0x20``   ``LOOKUP_COUNT``         RW     keys looked up
+``0x21``   ``HIT_COUNT``            RW     lookups that hit
+``0x22``   ``CORRECTED_COUNT``      RW     lookups in which a block of a way corrected an error
+``0x23``   ``UNCORRECTABLE_COUNT``  RW     lookups in which a block of a way read an
+                                           uncorrectable word
+``0x24``   ``COMMIT_COUNT``         RW     entry, delete and action operations that ended
+``0x25``   ``STARVED_COUNT``        RW     cycles in which the write unit waited for a free
+                                           SRAM cycle and a lookup took it
+``0x30``   ``IND_ADDR``             RW     [7:0] row, [11:8] block, [15:12] way, [17:16] segment
+``0x31``   ``IND_CMD``              WO     [2:0] operation, [3] last, [4] entry valid
+``0x32``   ``IND_STATUS``           RO     [0] ``busy``, [1] last read corrected, [2] last
+                                           read uncorrectable
+``0x34``   ``IND_DATA0`` to         RW     128-bit data word, bits 31:0 at ``0x34``
 ``0x37``   ``IND_DATA3``
-=========  ======================  =====  ==================================================
+=========  =======================  =====  ==================================================
 
 Reset values: ``CONTROL`` 0, ``MODE`` 0, ``STATUS.clear_required`` 1,
 seeds 0, key mask all ones, counters 0, everything else 0.

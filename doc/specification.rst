@@ -1,0 +1,555 @@
+Kosciusko-EMT specification
+===========================
+
+Kosciusko-EMT is the exact-match table of one match-action stage. In every
+core cycle it can take a 416-bit key and a 12-bit packet tag from the
+stage's match crossbar. It hashes the masked key to one row in each way,
+reads that row from every SRAM block, corrects each word, compares the
+stored key segments with the key, and returns hit, way, action pointer and
+tag to the action engine seven cycles later. A write unit installs entries
+in the cycles that carry no key. A register port on the management clock
+holds the configuration and the counters.
+
+The block is one level, ``exact_match_table``, built flat on ASAP7 with
+about 50,000 standard cells and eight ``fakeram_256x128`` macros. A
+hardened slice was rejected because the key bus and the chained read cross
+every slice, and each slice edge would then need feedthroughs and its own
+budgets.
+
+What you see at the ports and in the registers, including the outcome
+wherever two requests meet, is given in *Kosciusko-EMT interface*. This
+document says how the block is built.
+
+Data flow
+---------
+
+A key enters on the north edge and is captured next to its pins. It is
+masked (key mask AND mode mask) and copied once into each logic column,
+where the hash units and the table blocks of that column take it. Each
+hash unit is a CRC-8 over the 416 masked key bits, with its own primitive
+polynomial and its own seed. A chain uses the row of its head's unit, and
+the units of its tails are idle. Each table block selects its key segment
+by position, reads its SRAM at the chain's row, corrects the word with a
+Hsiao SEC-DED decoder and compares segment, valid and error state. The
+way selection at the south middle ANDs the blocks of each chain, checks
+that every block carries the head's version, picks the lowest hitting way
+and registers the result next to the south pins.
+
+The write unit in the west region stages one entry and writes it in SRAM
+cycles that carry no looked-up key. The register port, also in the west,
+passes each access to the control registers in the core domain through a
+four-phase handshake.
+
+Parameters
+----------
+
+==================== ======= =============================================
+parameter            default range
+==================== ======= =============================================
+``NUM_BLOCKS``       8       6 to 10 (this floorplan serves 8 to 10)
+``PRE_SRAM_STAGES``  3       3 or 4
+``POST_SRAM_STAGES`` 1       1 or 2
+``SCAN_CHAINS``      8       chains 0 to 6 core, chain 7 management
+==================== ======= =============================================
+
+Every other count follows from these, and none is typed in separately in
+the RTL. With ``PRE`` and ``POST`` for the two stage parameters:
+
+================================= ======================= =======
+derived value                     rule                    default
+================================= ======================= =======
+way and block index width ``W``   ``$clog2(NUM_BLOCKS)``  3
+logic columns                     ``(NUM_BLOCKS+1)/2``    4
+latency, key to result            ``PRE + POST + 3``      7
+free-slot look-ahead tap          stage ``PRE - 2``       stage 1
+read-to-write distance ``R``      ``POST + 3``            4
+segment delay after stage ``PRE`` ``POST + 1``            2
+tag delay before the result stage ``POST + 3``            4
+================================= ======================= =======
+
+The latency budget of the stage is nine cycles. The spare-stage settings
+(``PRE`` = 4, ``POST`` = 2, or both) give 8 or 9, so there is room for one
+stage on each side of the SRAM if placed timing asks for it. Only the
+defaults are built into the layout.
+
+Pipeline
+--------
+
+A key sampled at edge ``n`` loads the register of stage ``k`` at edge
+``n + k - 1``. The receiver samples the result at edge ``n + 7``.
+
+===== ============================= ========================================= ===============
+stage unit                          work                                      registered
+===== ============================= ========================================= ===============
+1     ``key_input``                 capture at the north pins                 valid, lookup
+                                                                              (key_valid AND
+                                                                              enable), tag,
+                                                                              key
+2     ``key_input``                 apply both masks, drive the key along     one masked key
+                                    the north band                            copy per column,
+                                                                              valid, lookup,
+                                                                              tag
+3     ``hash_unit``,                CRC tree, segment select by mode          row per head
+      ``table_block``                                                         unit, segment
+                                                                              per block
+4     ``table_block``               select lookup row or write command        SRAM address
+                                                                              latch
+5     ``table_block``               SRAM read, syndrome, correction           corrected word
+6     ``table_block``               segment, valid and error compare          match, version,
+                                                                              action, error
+                                                                              flags
+7     ``way_select``                version check, chain AND, priority pick,  result
+                                    action select
+===== ============================= ========================================= ===============
+
+With ``PRE`` = 4 a second copy stage follows stage 2, and with ``POST`` = 2
+a raw-word register stands before the decoder. The result registers are
+on the ungated clock and load zeros when their stage is not valid, so the
+outputs other than ``result_valid`` are 0 without a result.
+
+The segment register of stage 3 is delayed by two registers so that it
+meets the corrected word of its own key. The tag waits in four registers
+inside ``way_select`` before the result register.
+
+Units
+-----
+
+Every module has its own file under ``rtl/``, named after the module.
+
+======================== ==========================================================
+module                   contents
+======================== ==========================================================
+``exact_match_table``    top level, port list of the interface
+``key_input``            capture registers, key mask (reset all ones), mode mask,
+                         column copies, free-slot look-ahead
+``hash_unit``            CRC-8 tree, polynomial as a parameter, seed register,
+                         row register
+``table_block``          local command register, address and write select,
+                         ``secded_encoder``, ``sram_256x128``, ``secded_decoder``,
+                         segment delay, ``segment_compare``, readback register
+``segment_compare``      104-bit segment compare with valid and error terms
+``way_select``           version check, chain AND, priority pick, tag delay, result
+                         registers, lookup events
+``write_unit``           staging buffer, free-slot use, version sequence, action
+                         update, table clear, indirect operations, command bus
+``control_registers``    core-side registers and counters, indirect commands,
+                         core side of the handshake
+``register_port``        management side of the handshake, acknowledge synchronizer
+``clock_gate``           wrapper of the ICG cell
+``synchronizer``         two-flop level synchronizer with a reset value
+``reset_synchronizer``   two-flop reset synchronizer
+``sram_256x128``         wrapper of ``fakeram_256x128``
+``secded_encoder``,      Hsiao (128,120) check bits, syndrome and correction
+``secded_decoder``
+======================== ==========================================================
+
+The encoder sits in each table block, after the merge that an action
+update needs, because the merged word exists only there. The write unit
+sends 120 data bits, or all 128 for a raw write.
+
+Write unit
+----------
+
+Command timing
+~~~~~~~~~~~~~~
+
+In each cycle the write unit looks at the lookup bit of stage ``PRE - 2``
+(``slot_busy_ahead``). That key will own the SRAM cycle that a command
+issued now would reach, because the command passes two registers (the
+write unit's command register and the block's local command register)
+before the SRAM address latch, while the key passes from stage
+``PRE - 2`` to stage ``PRE + 1``. If the bit is 0 the write unit may issue
+one command. The command names a set of blocks, a row, read or write, and
+the word.
+
+A read returns through the block's readback register, which is separate
+from the corrected-word register of the lookup path. The readback register
+holds the corrected word and its error flags until the next internal read,
+and the write unit takes it over a 32-bit return bus, 32 bits at a time
+for indirect reads, or only the version and flags during a commit.
+
+The read-to-write distance ``R`` counts the SRAM cycle of the read, the
+``POST`` stages to the readback register, one cycle for the trip west and
+the write unit's decision, and the two command registers. A write that
+depends on a read reaches the SRAM no earlier than ``R`` cycles after it.
+
+Sequences
+~~~~~~~~~
+
+================================ =========================================================
+operation                        SRAM cycles used
+================================ =========================================================
+entry, ``L`` = 1                 one write, version 0
+entry, ``L`` = 2 or 4            head read, then from ``R`` cycles on the tails one per
+                                 free cycle, highest position first, with version
+                                 ``v + 1`` (mod 8), then the head with ``v + 1``
+entry, head uncorrectable        head read, head written invalid with version 0, tails
+                                 and head with version 1
+action update                    head read, head rewritten ``R`` or more cycles later with
+                                 its own segment, valid bit and version and the new action
+                                 pointer, merged in the block
+action update, head              head read, head written invalid with version 0
+uncorrectable
+delete                           head written all zero
+table clear                      256 writes of an all-zero word, every block at once
+indirect read                    one read, four 32-bit beats into ``IND_DATA``
+indirect raw write               one write of the whole word
+================================ =========================================================
+
+No operation reads a word twice, so each ends after at most ``L + 2``
+free cycles and the wait of ``R`` after its read. At full load there is
+one free cycle in sixteen, and a commit at ``L`` = 4 takes about 80 core
+cycles. ``write_ready`` rises again only after the last command of the
+operation has been registered, so every key sampled after ready is seen
+again finds the new table.
+
+Between the first tail write and the head write the head and the tails
+disagree on the version, so neither the old nor the new key hits. Every
+lookup reads all blocks of a chain in one SRAM cycle and cannot see a word
+half written. The ordering between the write port, the register port and
+a clear is given in *Kosciusko-EMT interface*, section "Where requests
+meet".
+
+Clocks and resets
+-----------------
+
+Both clocks come from pins and are used undivided. ``core_clk`` runs at
+1.05 GHz (952 ps) and ``mgmt_clk`` at 250 MHz (4.0 ns), asynchronous to
+each other. In scan shift both run at 100 MHz.
+
+The core clock rate follows from the traffic. 600 Gb/s of minimum-size
+Ethernet is 893 Mpps, the write slot raises it by 16/15 to 952 Mpps, and
+about 10% for recirculation gives 1,048 MHz, rounded to 1.05 GHz.
+
+Every flip-flop has a synchronous reset from its domain's reset
+synchronizer. The SRAMs have no reset. The crossings are these:
+
+====================== ============= ================================ ===========
+synchronizer           domain        input                            reset value
+====================== ============= ================================ ===========
+core reset             core          ``core_rst_n``                   in reset
+management reset       management    ``mgmt_rst_n``                   in reset
+request                core          request level of the port        0
+acknowledge            management    acknowledge level of the core    1
+====================== ============= ================================ ===========
+
+The reset synchronizers assert and release synchronously, so a reset pin
+is only seen while its clock runs. Write, address and data of a request
+are held by the management side while the request is high, and the
+response data by the core while the acknowledge is high, so these buses
+cross without synchronizers.
+
+A reset of one domain alone does this:
+
+=============== ====================================================================
+reset           effect
+=============== ====================================================================
+core alone      The pipeline, the staged entry, the command bus and every register
+                and counter return to their reset values. ``result_valid`` and
+                ``write_ready`` are 0, and ``STATUS.clear_required`` is 1, so a
+                clear must run before lookups resume. The SRAM keeps its words. A
+                register request waits and is performed after the core leaves
+                reset.
+management      The register port returns to idle with ``reg_ack`` at 0. The core
+alone           drops an access that it has not yet performed when the request
+                falls, and keeps the effect of one that it has. The port takes no
+                request until the acknowledge has been seen low through the whole
+                synchronizer. Lookups, writes and the configuration are not
+                affected.
+=============== ====================================================================
+
+Clock gating
+------------
+
+Every pipeline data register group is clocked through ``clock_gate``
+(``ICGx1_ASAP7_75t_L``) with the enable "stage valid OR domain reset".
+The reset term lets the synchronous reset reach every gated flip-flop.
+Valid bits and the result registers are on the ungated clock. The test
+enable of every gate is ``scan_enable``.
+
+The readback register opens only for internal reads, and the
+corrected-word register only for lookups. A hash unit that is not a head
+in the current mode never loads its row register, and a block beyond the
+last way never sees a lookup, so both stay gated.
+
+Scan
+----
+
+Every flip-flop becomes ``SDFHx1``. Its only output is QN, so each cell
+inverts and a chain of odd length inverts its pattern. Chains are stitched
+by location after placement, each within one clock domain, so no lockup
+latch is needed. Chains 0 to 6 hold the core domain and chain 7 the
+management domain. No chain ends on the first flip-flop of a synchronizer.
+``scan_enable`` also holds the chip enable and write enable of every SRAM
+off, so shifting never changes the table. The scan ports sit on the west
+edge.
+
+Floorplan
+---------
+
+The outline is a strip between the crossbar (north) and the action engine
+(south). The macros stand upright against the south core edge in mirrored
+pairs, with their pin edges facing a shared logic column. In R0 the pins
+of ``fakeram_256x128`` are on the west edge, with clock, enables and
+address at the north end and read data at the south end, which follows
+the flow from key to result. Even blocks are placed MY and odd blocks R0.
+Neighbouring pairs abut back to back, every macro sits flush with the
+south core edge, and the last one also with the east edge, because a row
+shorter than 14 um beside a macro cannot hold a tap.
+
+.. code-block:: text
+
+                       north: key pins, core_clk, key_valid
+   +--------+---------------------------------------------------------------+
+   |        | capture registers, masks, key bus (north band, 11 um)         |
+   | west   +----+----------+---------+----------+---------+-------+---------+
+   | region | B0 | column   | B1 | B2 | column   | B3 | B4 | ...   | B7      |
+   |        | MY | 0-1      | R0 | MY | 2-3      | R0 | MY |       | R0      |
+   | write  |    | hash,    |    |    | way      |    |    |       |         |
+   | unit,  |    | decode,  |    |    | select   |    |    |       |         |
+   | control|    | compare  |    |    |          |    |    |       |         |
+   +--------+----+----------+----+----+--result--+----+----+-------+---------+
+                       south: result pins
+
+Size
+~~~~
+
+The figures below are first estimates. The measured ones come from the
+trial synthesis and placement records in ``runs/``, which are still to be
+filled in.
+
+============================ =====================================================
+item                         derivation
+============================ =====================================================
+macro area                   16.72 x 84.0 = 1,404.5 um², eight = 11,236 um²
+cell area                    about 9,000 um² (50,000 cells after scan and repair)
+core at 50% utilization      2 x (11,236 + 9,000) = 40,472 um²
+core height                  84.0 um of macro + 11 um north band = 95 um, which is
+                             352 rows of 0.27 um (95.04 um)
+core width                   40,472 / 95.04 = 426 um
+aspect                       426 / 95 = 4.5
+padding                      38,000 cells x 2 sites x 0.01458 um² = 1,108 um²
+row area                     40,472 - 11,236 = 29,236 um²
+row density                  9,000 / 29,236 = 31%, or 35% with the padding
+============================ =====================================================
+
+Utilization is counted as the sign-off command counts it (cells, taps and
+macros over the core), so the padding sites are not in it. They come out
+of the rows' free area, which the table shows has room for them.
+
+The die is the core rounded up to a multiple of 0.256 um in each
+direction (426.24 um is 1,665 such steps). The macros leave 426 - 8 x 16.72
+= 292 um of full-height logic, shared by the west region and the four
+columns in proportion to their cell area at trial synthesis.
+
+With 10 blocks, and the cell area scaled to about 11,250 um², the core
+grows to 2 x (14,045 + 11,250) = 50,590 um², and the strip keeps 4.5:1 at
+about 477 x 106 um with a wider north band. With 6 or 7 blocks the
+upright macros still fix the height at 95 um, and the strip can't be both
+4.5:1 and 50% full, so those counts need another macro arrangement before
+RTL freeze.
+
+Pins
+~~~~
+
+====== ===================================================================
+edge   pins
+====== ===================================================================
+north  ``key_data``, ``key_tag`` spread over the width, ``key_valid`` and
+       ``core_clk`` at the middle
+south  ``result_*`` under column 2-3, where ``way_select`` sits
+west   write port, register port, ``scan_*``, ``mgmt_clk``, both resets
+east   none
+====== ===================================================================
+
+``key_valid`` drives the enables of the capture clock gates along the
+whole strip, so it is placed at the middle of the edge to halve its
+longest wire.
+
+East-west tracks
+~~~~~~~~~~~~~~~~
+
+A wire between logic columns crosses a macro pair on M6 or runs through
+the north band. The macros obstruct M1 to M4 only.
+
+============================= ==================================================
+route                         free tracks
+============================= ==================================================
+M6 over the macros            84.0 / 0.064 = 1,312 tracks, less every fourth = 984
+north band, M4                11 / 0.048 = 229
+north band, M6                11 / 0.064 = 171, less every fourth = 128
+total                         1,341
+============================= ==================================================
+
+The demand at the cut between B1 and B2 is:
+
+================================================================ =====
+group                                                            wires
+================================================================ =====
+key bus from the capture registers to the column copies          416
+key mask write data (32), word strobes (13) and read data (32)   77
+command bus: word 128, row 8, block selects 6, controls 4        146
+return bus: data 32, status 6, block selects 6, beat 2           46
+seeds: write data 8, strobes 6, read data of units 2 to 7 (48)   62
+compare results of blocks 0 and 1, 18 each                       36
+head row of a chain of four                                      8
+pipeline control, tag, mode, reset, scan enable, events (about)  24
+scan chains                                                      7
+total                                                            822
+================================================================ =====
+
+That is 61% of the free tracks, and the cut between B3 and B4 comes to
+about the same (816) because it carries the results of four blocks. Both
+are just above the aim of 60%, before the capture registers' own wiring in
+the north band and the clock trunk are subtracted. The seed and mask read
+data (80 wires) can move onto the return bus if the congestion report of
+the trial placement shows overflow at these cuts, which brings them to
+about 55%.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails along the rows, M5 straps over rows and
+macros (the macro supply pins are on M4), and a mesh of M8 and M9 straps.
+The block's supply pins are its M9 straps. No supply wire or via lands on
+a reserved track, which matters where the via stacks from M5 to M8 pass
+through M6 and M7.
+
+The limit is a static drop of 3% per rail (21 mV at 0.7 V), computed from
+the workload's activity with 3.5 mW added for each macro. The macros
+alone draw 28 mW, 40 mA at 0.7 V. Strap widths and pitches are set by the
+power-grid script from the trial placement's power figure.
+
+Clock tree
+----------
+
+The ``core_clk`` root is at the middle of the north edge. The trunk runs
+east and west along the north band on M6 and drops on M7 into each logic
+column and the west region. Leaf nets use M2 to M5. The targets at the slow
+corner are 80 ps of skew and 350 ps of insertion delay. Clock buffers and
+gates are LVT, because an RVT tree would exceed the 350 ps insertion
+target. The SRAM clock pins may be clocked early on purpose, which helps
+both their 50 ps hold and the read stage, at the cost of the address path.
+``mgmt_clk`` has a small tree in the west region under the same layer
+rule.
+
+Manufacturability rules
+-----------------------
+
+The rules are built by script from the installed kit and only tighten it.
+
+* Clock nets from the root to the last buffer level are routed on M6 and
+  M7, except for pin access.
+* Every cell with five or more pins in the kit LEF, supply pins included,
+  has one free site on each side, where only filler, tap or decap cells
+  may stand. This pads NAND2, XOR2 and every flip-flop, about 38,000
+  cells.
+* Every fourth M6 and M7 track, counted from the die origin, stays clear.
+  The die's origin and size are multiples of four tracks (0.256 um), so
+  the reserved tracks of abutted copies in R0 line up. Mirrored copies
+  need an offset, given in *Kosciusko-EMT integration notes*, section
+  "Placement".
+
+The LEF abstract obstructs M1 to M7 over the whole block except on the
+reserved tracks, which are left open for the chip's router. A script on
+the routed database measures the three rules: no clock trunk wire below
+M6 outside pin access, padding beside every listed cell, and no wire on a
+reserved track.
+
+Timing budgets
+--------------
+
+All figures are at SS, 0.63 V, 100 C with 5% OCV on cells and nets, and
+10% on the SRAM, which has only a typical view. Port budgets count from
+the mean clock arrival at the port registers.
+
+======================================= =======================================
+item                                    budget
+======================================= =======================================
+core cycle                              952 - 29 uncertainty = 923 ps
+key inputs, pin to capture register     952 - 380 - 29 = 543 ps
+result outputs, register to pin         952 - 430 - 29 = 493 ps
+write port, both directions             952 - 520 - 29 = 403 ps
+register port, both directions          4,000 - 2,000 - 120 = 1,880 ps
+SRAM read stage                         240 ps macro (218 ps typical + 10%),
+                                        683 ps for wire, syndrome, correction
+                                        and setup
+SRAM inputs                             50 ps setup and 50 ps hold
+core hold uncertainty                   8 ps, also at FF
+management cycle                        4,000 - 120 = 3,880 ps
+SLVT share                              at most 32% of cells
+scan shift                              10 ns, ports at 40% of the period
+======================================= =======================================
+
+Throughput is one key per cycle outside the write slots. With one cycle
+in sixteen free, 15/16 x 1.0504 GHz = 984.8 M lookups/s, against the
+required 980 M (0.98 G) lookups/s. The workload run reports it as lookups
+per microsecond.
+
+Verification
+------------
+
+A reference model package (``emt_model_pkg``) comes before the RTL. It
+computes the CRC rows, the Hsiao check bits and the expected result of
+every key from its own copy of the table, and it applies the visibility
+rules of the interface to writes in flight. The self-checking testbench
+drives the ports from *Kosciusko-EMT interface* alone and compares every
+result with the model.
+
+============== ======================================================================
+run            what it does
+============== ======================================================================
+``workload``   keys in 15 of 16 cycles with installs, deletes and action updates
+               throughout. It measures lookups per microsecond and gives the activity
+               for power
+``chain1``,    lookups and installs in each chain length over every way
+``chain2``,
+``chain4``
+``update``     installs sharing segment 0 with live entries in back-to-back free
+               cycles, action updates under full traffic, deletes, every
+               ``write_operation`` code
+``errors``     single and double errors injected by raw writes, a double error in a
+               head followed by an update of that entry, the error counters
+``mode``       mode change with entries installed, enable before and after the
+               clear, mask and seed writes while enabled, keys while disabled,
+               ``write_ready`` from reset and mode write until the clear ends
+``indirect``   indirect installs under traffic, raw write while enabled, staging
+               contention between the ports, abandon
+``core_reset`` core reset alone in mid-traffic and mid-commit, with an access in
+               the first cycle after it
+``mgmt_reset`` management reset alone with an access pending, and an access in the
+               first cycle after it
+``random``     random mix of all of the above, seed 7
+============== ======================================================================
+
+Further runs:
+
+* The spare-stage regression builds the RTL once with ``PRE`` = 4 and once
+  with ``POST`` = 2, and runs the workload and the longest chain against
+  the model at latency 8.
+* A four-state reset simulation in Icarus starts from unknown inputs and no
+  initial values, releases both resets, and fails if any control output is
+  still unknown.
+* A scan shift simulation on the scan-inserted netlist shifts a pattern
+  through every chain in shift mode and checks it at ``scan_out``,
+  inverted where the chain length is odd.
+* Two Murphi models run by ``make model``, checked with rumur and its C
+  compiled at ``-O2 -mcx16``. The entry-update model follows one row of one way at ``L`` =
+  2, cycle by cycle, with the lookup pipeline, the look-ahead, ``R``, the
+  readback register and the free-slot pattern, and checks that no lookup
+  hits a mixture of two entries, that every operation ends and that the
+  staging buffer has one owner. The register-handshake model has both
+  synchronizers, a reset of each side and the posted indirect command, and
+  checks that every acknowledge answers its own request and that no access
+  is lost or performed twice except as the interface allows. Keys are
+  reduced to a few values and counters are left out. Each model must end
+  within five minutes.
+
+CI runs the lock, design and testbench checks of the sign-off command,
+the four-state reset simulation, the flow through global placement, the
+early sign-off on the placed design, and a script that holds the placed
+design to the floorplan and scan targets (utilization, keep-outs, pin
+sides, macro orientation, chains and routing layers). ``make signoff``
+rebuilds the block to GDS and runs the whole sign-off and the scripts
+above. Which of these runs has been made, and with what result, is
+recorded in the run table in ``runs/``.

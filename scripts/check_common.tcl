@@ -1,0 +1,172 @@
+# Layout check helpers
+
+namespace eval check {
+  variable failures 0
+  variable passes 0
+  variable repository [file normalize [file dirname [info script]]/..]
+}
+
+proc check::result {status name detail} {
+  variable failures
+  variable passes
+  if {$status eq "FAIL"} {
+    incr failures
+  } elseif {$status eq "PASS"} {
+    incr passes
+  }
+  puts [format "%-5s %-22s %s" $status $name $detail]
+  flush stdout
+}
+
+proc check::expect {condition name detail} {
+  if {$condition} {
+    check::result PASS $name $detail
+  } else {
+    check::result FAIL $name $detail
+  }
+}
+
+proc check::finish {title} {
+  variable failures
+  variable passes
+  if {$failures > 0} {
+    puts "$title: FAIL, $failures items failed, $passes passed"
+    exit 1
+  }
+  puts "$title: PASS, $passes items passed"
+  exit 0
+}
+
+# Run the body of a check so that any Tcl error counts as a failure.
+proc check::run {title body} {
+  if {[catch {uplevel #0 $body} message]} {
+    check::result FAIL error $message
+    puts "$title: FAIL, the check stopped before its end"
+    exit 1
+  }
+  check::finish $title
+}
+
+proc check::environment {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc check::open_database {path} {
+  variable repository
+  if {[file pathtype $path] eq "relative"} {
+    set path [file join $repository $path]
+  }
+  if {![file exists $path]} {
+    error "database $path does not exist"
+  }
+  read_db $path
+  puts "Database $path"
+  set rules [check::environment RULES_FILE flow/rules.tcl]
+  if {[file pathtype $rules] eq "relative"} {
+    set rules [file join $repository $rules]
+  }
+  if {![file exists $rules]} {
+    error "rules file $rules does not exist"
+  }
+  source $rules
+  return [ord::get_db_block]
+}
+
+proc check::um {value} {
+  return [format %.3f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+}
+
+proc check::is_buffer {master} {
+  return [regexp {^(BUF|INV|HB[0-9]|CKINV|CLKBUF)} [$master getName]]
+}
+
+proc check::is_clock_gate {master} {
+  return [regexp {^ICG} [$master getName]]
+}
+
+proc check::signal_terms {inst direction} {
+  set terms {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[[$iterm getMTerm] getIoType] eq $direction} {
+      lappend terms $iterm
+    }
+  }
+  return $terms
+}
+
+# Every padded cell must have its neighbouring site on each side empty or
+# taken by a filler, tap or decap. Returns {padded violations examples}.
+proc check::padding {} {
+  set block [ord::get_db_block]
+  set padded_names {}
+  foreach name [rules::padded_masters] {
+    dict set padded_names $name 1
+  }
+  set site_width 0
+  set row_height 0
+  set row_ys {}
+  foreach row [$block getRows] {
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
+    dict set row_ys [[$row getBBox] yMin] 1
+  }
+  if {$site_width == 0} {
+    error "the database has no rows"
+  }
+
+  # collect cells row by row
+  set rows {}
+  set padded 0
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[rules::is_fill_master $master]} {
+      set kind fill
+    } elseif {[dict exists $padded_names [$master getName]]} {
+      set kind padded
+      incr padded
+    } else {
+      set kind other
+    }
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+      if {[dict exists $row_ys $y] || $kind ne "other"} {
+        dict lappend rows $y [list [$box xMin] [$box xMax] $kind [$inst getName]]
+      }
+    }
+  }
+
+  # compare each cell with its neighbours
+  set violations 0
+  set examples {}
+  dict for {y cells} $rows {
+    set previous {}
+    foreach cell [lsort -integer -index 0 $cells] {
+      if {$previous ne ""} {
+        lassign $previous left_low left_high left_kind left_name
+        lassign $cell right_low right_high right_kind right_name
+        set crowded [expr {$right_low - $left_high < $site_width}]
+        if {$crowded && (($left_kind eq "padded" && $right_kind ne "fill")
+                         || ($right_kind eq "padded" && $left_kind ne "fill"))} {
+          incr violations
+          if {[llength $examples] < 5} {
+            lappend examples "$left_name|$right_name"
+          }
+        }
+      }
+      if {$previous eq "" || [lindex $cell 1] > [lindex $previous 1]} {
+        set previous $cell
+      }
+    }
+  }
+  return [list $padded $violations $examples]
+}

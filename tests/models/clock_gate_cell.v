@@ -1,0 +1,17 @@
+// Clock gate cell model for own simulations
+// Behaviour of the kit's integrated clock gate: the enable is latched while
+// the clock is low and ANDed with the clock.
+module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA;
+  input SE;
+  input CLK;
+
+  reg enable_latched;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latched = ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+endmodule
