@@ -340,7 +340,8 @@ address    name                     type   fields
 ``0x37``   ``IND_DATA3``
 =========  =======================  =====  ==================================================
 
-Reset values: ``CONTROL`` 0, ``MODE`` 0, ``STATUS.clear_required`` 1,
+Seed bytes of units at or above ``N`` read 0, and writes to them are
+ignored. Reset values: ``CONTROL`` 0, ``MODE`` 0, ``STATUS.clear_required`` 1,
 seeds 0, key mask all ones, counters 0, everything else 0.
 
 Configuration rules:
