@@ -133,6 +133,7 @@ module control_registers #(
   logic             indirect_command;
   logic             indirect_refused;
   logic             staging_command;
+  logic             staging_taken;
 
   // Seed write sequence
   logic             seed_busy;
@@ -206,6 +207,18 @@ module control_registers #(
   end
 
   assign indirect_valid = indirect_command & ~indirect_refused;
+
+  // Note a staging command that the write unit can still refuse
+  // The write unit refuses it a cycle later when a write-port claim was taken at the same edge,
+  // and then reports that claim as ownership.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      staging_taken <= 1'b0;
+    end else begin
+      staging_taken <= indirect_valid & staging_command;
+    end
+  end
+
   assign clear_start = command_write & ~enable;
   assign stage_drop = mode_taken;
 
@@ -222,7 +235,7 @@ module control_registers #(
   // Collect refusals
   assign flags_set[FLAG_LOCKED] = config_locked;
   assign flags_set[FLAG_ENABLE_REFUSED] = control_write & enable_request & (clear_required | clear_running);
-  assign flags_set[FLAG_INDIRECT_REFUSED] = indirect_command & indirect_refused;
+  assign flags_set[FLAG_INDIRECT_REFUSED] = (indirect_command & indirect_refused) | (staging_taken & staging_owner_write);
   assign flags_set[FLAG_CLEAR_REFUSED] = command_write & enable;
   assign flags_set[FLAG_MODE_REFUSED] = mode_write & ~enable & (mode_request == 2'd3);
   assign flags_set[FLAG_ENTRY_DROPPED] = event_entry_dropped;

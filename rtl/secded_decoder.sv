@@ -68,7 +68,13 @@ module secded_decoder (
   end
 
   // Classify by syndrome weight
-  assign single_error = ^syndrome;
-  assign double_error = (syndrome != '0) & ~(^syndrome);
+  // Every column has odd weight, so the syndrome's parity equals the parity of
+  // the whole word. Taking it from the word runs beside the syndrome tree
+  // instead of after it, which shortens the SRAM read stage.
+  logic word_parity;
+
+  assign word_parity = ^word;
+  assign single_error = word_parity;
+  assign double_error = (syndrome != '0) & ~word_parity;
 
 endmodule

@@ -159,8 +159,24 @@ module write_unit #(
   logic [GAP_BITS-1:0]   gap;
   logic [2:0]            beat;
 
-  // Port decode
+  // Write port input register
   logic                  transfer;
+  logic                  transfer_last;
+  logic                  port_transfer;
+  logic                  port_drop;
+  logic [1:0]            port_operation;
+  logic [WAY_BITS-1:0]   port_way;
+  logic [7:0]            port_row;
+  logic [1:0]            port_segment;
+  logic                  port_last;
+  logic                  port_entry_valid;
+  logic [103:0]          port_key;
+  logic [11:0]           port_action;
+
+  // Port decode
+  logic                  indirect_taken;
+  logic                  indirect_staging;
+  logic                  indirect_accepted;
   logic                  transfer_store;
   logic                  transfer_operation;
   logic                  transfer_claim;
@@ -209,31 +225,92 @@ module write_unit #(
   logic                  write_ready_state;
 
   // Gated clocks
+  logic                  port_clk;
   logic                  command_clk;
   logic                  result_clk;
   logic                  write_op_clk;
   logic                  register_op_clk;
 
-  // Decode the write port
+  // Register the write port
+  // Capture each transfer as it is and decode it a cycle later, because the
+  // port's inputs arrive late in the cycle.
   assign transfer = write_valid & write_ready;
-  assign transfer_store = transfer & (write_operation == 2'd0);
-  assign transfer_operation = transfer & write_last & (write_operation != 2'd3);
+  assign transfer_last = write_valid & write_ready_state & write_last;
+
+  clock_gate u_port_gate (
+    .clk         (core_clk),
+    .enable      (transfer | core_reset),
+    .test_enable (scan_enable),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (core_reset) begin
+      port_operation <= '0;
+      port_way <= '0;
+      port_row <= '0;
+      port_segment <= '0;
+      port_last <= 1'b0;
+      port_entry_valid <= 1'b0;
+      port_key <= '0;
+      port_action <= '0;
+    end else begin
+      port_operation <= write_operation;
+      port_way <= write_way;
+      port_row <= write_row;
+      port_segment <= write_segment;
+      port_last <= write_last;
+      port_entry_valid <= write_entry_valid;
+      port_key <= write_key;
+      port_action <= write_action;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      port_transfer <= 1'b0;
+      port_drop <= 1'b0;
+    end else begin
+      port_transfer <= transfer;
+      port_drop <= stage_drop | clear_start;
+    end
+  end
+
+  // Decode the registered transfer
+  assign transfer_store = port_transfer & (port_operation == 2'd0);
+  assign transfer_operation = port_transfer & port_last & (port_operation != 2'd3);
   assign transfer_claim = transfer_store | transfer_operation;
 
-  // Decode indirect commands
-  assign indirect_store = indirect_valid & (indirect_operation == CODE_STAGE);
-  assign indirect_start = indirect_valid & ((indirect_operation == CODE_READ) | (indirect_operation == CODE_RAW) | (indirect_store & indirect_last & ~register_entry_incomplete) | (indirect_operation == CODE_DELETE) | (indirect_operation == CODE_ACTION));
-  assign indirect_abandon = indirect_valid & (indirect_operation == CODE_ABANDON) & register_holding;
+  // Hold back each indirect command for a cycle
+  // A staging command performed at the same edge as a write-port claim is refused here, once the
+  // claim sits in the input register, so that no write-port input reaches the command logic.
+  // The register port keeps the command fields until its next access.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      indirect_taken <= 1'b0;
+    end else begin
+      indirect_taken <= indirect_valid;
+    end
+  end
 
-  assign drop = stage_drop | clear_start;
+  assign indirect_staging = (indirect_operation == CODE_STAGE) | (indirect_operation == CODE_DELETE) | (indirect_operation == CODE_ACTION);
+  assign indirect_accepted = indirect_taken & ~(indirect_staging & staging_owner_write);
+
+  // Decode indirect commands
+  assign indirect_store = indirect_accepted & (indirect_operation == CODE_STAGE);
+  assign indirect_start = indirect_accepted & ((indirect_operation == CODE_READ) | (indirect_operation == CODE_RAW) | (indirect_store & indirect_last & ~register_entry_incomplete) | (indirect_operation == CODE_DELETE) | (indirect_operation == CODE_ACTION));
+  assign indirect_abandon = indirect_accepted & (indirect_operation == CODE_ABANDON) & register_holding;
+
+  // Repeat a drop for a transfer taken at its edge, since that transfer reaches the buffer a cycle later
+  assign drop = stage_drop | clear_start | (port_transfer & port_drop);
 
   // Load staged segments below the chain length
-  assign segment_value = transfer_store ? write_key : indirect_data[103:0];
+  assign segment_value = transfer_store ? port_key : indirect_data[103:0];
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       segment_load[p] = 1'b0;
-      if (transfer_store & (write_segment == 2'(p)) & ((p >> chain) == 0)) begin
+      if (transfer_store & (port_segment == 2'(p)) & ((p >> chain) == 0)) begin
         segment_load[p] = 1'b1;
       end
       if (indirect_store & (indirect_segment == 2'(p)) & ((p >> chain) == 0)) begin
@@ -258,7 +335,7 @@ module write_unit #(
   end
 
   assign staging_complete = ((segment_sent | segment_load) & segment_needed) == segment_needed;
-  assign write_entry_incomplete = transfer_operation & (write_operation == 2'd0) & ~staging_complete;
+  assign write_entry_incomplete = transfer_operation & (port_operation == 2'd0) & ~staging_complete;
   assign register_entry_incomplete = indirect_store & indirect_last & ~staging_complete;
 
   for (genvar p = 0; p < 4; p++) begin : g_segment
@@ -569,10 +646,10 @@ module write_unit #(
     if (discard & (select_kind == KIND_ENTRY)) begin
       staging_clear = 1'b1;
     end
-    if (transfer_operation & (write_operation != 2'd0)) begin
+    if (transfer_operation & (port_operation != 2'd0)) begin
       staging_clear = 1'b1;
     end
-    if (indirect_valid & ((indirect_operation == CODE_DELETE) | (indirect_operation == CODE_ACTION))) begin
+    if (indirect_accepted & ((indirect_operation == CODE_DELETE) | (indirect_operation == CODE_ACTION))) begin
       staging_clear = 1'b1;
     end
     if (indirect_abandon | write_entry_incomplete | register_entry_incomplete) begin
@@ -595,7 +672,7 @@ module write_unit #(
       write_holding_next = 1'b0;
     end
 
-    write_op_kind_next = transfer_operation ? {1'b0, write_operation} : write_op_kind;
+    write_op_kind_next = transfer_operation ? {1'b0, port_operation} : write_op_kind;
 
     write_op_valid_next = write_op_valid;
     if ((finish | discard) & (select_source == SOURCE_WRITE)) begin
@@ -694,7 +771,8 @@ module write_unit #(
       clear_pending <= clear_pending_next;
       clear_running <= clear_running_next;
       clear_done <= finish & (active_source == SOURCE_CLEAR);
-      write_ready_state <= ~clear_required & ~clear_running_next & ~drop & ~register_owner_next & ~write_op_valid_next;
+      // Close the port at a last transfer and at a staging command, a cycle before either is decoded
+      write_ready_state <= ~clear_required & ~clear_running_next & ~drop & ~register_owner_next & ~write_op_valid_next & ~transfer_last & ~(indirect_valid & indirect_staging);
     end
   end
 
@@ -714,11 +792,11 @@ module write_unit #(
       write_op_action <= '0;
       write_op_entry_valid <= 1'b0;
     end else begin
-      write_op_kind <= {1'b0, write_operation};
-      write_op_way <= write_way;
-      write_op_row <= write_row;
-      write_op_action <= write_action;
-      write_op_entry_valid <= write_entry_valid;
+      write_op_kind <= {1'b0, port_operation};
+      write_op_way <= port_way;
+      write_op_row <= port_row;
+      write_op_action <= port_action;
+      write_op_entry_valid <= port_entry_valid;
     end
   end
 
@@ -788,7 +866,7 @@ module write_unit #(
   // Drop ready right after the first edge of a reset, before the registers see it
   assign write_ready = write_ready_state & ~core_reset;
 
-  // Report ownership, counting a claim in this cycle so the register port cannot stage beside it
+  // Report ownership
   assign staging_owner_write = write_holding | write_op_valid | transfer_claim;
   assign staging_owner_register = register_holding | (register_op_valid & (register_op_kind == KIND_ENTRY));
   assign indirect_busy = register_op_valid;
