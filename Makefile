@@ -1,0 +1,104 @@
+# Kosciusko-EMT build
+
+DESIGN := exact_match_table
+NUM_BLOCKS ?= 8
+THREADS ?= 4
+CORE_PERIOD := 952
+FLOW_HOME ?= /opt/orfs/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+RULES_FILE ?= flow/rules.tcl
+
+# Other block counts build beside the main tree
+ifeq ($(NUM_BLOCKS),8)
+BUILD_DIR ?= build
+else
+BUILD_DIR ?= build/blocks$(NUM_BLOCKS)
+endif
+
+# Yosys's abc stalls under a long TMPDIR
+TMPDIR := /tmp
+
+export FLOW_HOME BUILD_DIR NUM_BLOCKS CORE_PERIOD RTL_FILES RULES_FILE TMPDIR
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(THREADS)
+
+SYNTH_NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
+FLOORPLAN_DB := $(BUILD_DIR)/floorplan/floorplan.odb
+PLACE_DB := $(BUILD_DIR)/place/place.odb
+
+.PHONY: all synth floorplan place check-floorplan check-floorplan-fault clean ci model xcheck spare-stage FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DB)
+place: $(PLACE_DB)
+
+# Rewrite a stage's stamp only when the content of its inputs changes, so
+# that make's date comparison follows content. $(1) files, $(2) settings.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(2)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Run a tool into its log and report how long it took, or the end of the
+# log when it fails. $(1) command, $(2) stage.
+define timed
+	@mkdir -p $(@D)
+	@echo "$(2): started, log in $(@D)/$(2).log"
+	@start=$$(date +%s); \
+	if ! $(1) > $(@D)/$(2).log 2>&1; then tail -n 20 $(@D)/$(2).log; echo "$(2): failed"; exit 1; fi; \
+	echo "$(2): finished in $$(( $$(date +%s) - start )) s"
+endef
+
+$(BUILD_DIR)/stamps/synth: FORCE
+	$(call stamp,$(RTL_FILES) flow/setup.tcl flow/synth.tcl,NUM_BLOCKS=$(NUM_BLOCKS) CORE_PERIOD=$(CORE_PERIOD))
+
+$(SYNTH_NETLIST): $(BUILD_DIR)/stamps/synth
+	$(call timed,$(YOSYS) -c flow/synth.tcl,synth)
+
+$(BUILD_DIR)/stamps/floorplan: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/power_grid.tcl constraints/func.sdc $(RULES_FILE))
+
+$(FLOORPLAN_DB): $(BUILD_DIR)/stamps/floorplan
+	$(call timed,$(OPENROAD_RUN) flow/floorplan.tcl,floorplan)
+
+$(BUILD_DIR)/stamps/place: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$(FLOORPLAN_DB) flow/setup.tcl flow/place.tcl flow/pins.tcl flow/picture.py constraints/func.sdc $(RULES_FILE))
+
+$(PLACE_DB): $(BUILD_DIR)/stamps/place
+	$(call timed,$(OPENROAD_RUN) flow/place.tcl,place)
+
+# Check the placed database against the floorplan, then show that the check
+# catches each spoiled case
+check-floorplan: $(PLACE_DB)
+	CHECK_ODB=$(PLACE_DB) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+check-floorplan-fault: $(PLACE_DB)
+	tests/check_fault/run.sh floorplan $(PLACE_DB)
+
+# Landing checks, run by continuous integration
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
+
+# Protocol models, outside continuous integration
+model:
+	model/run.sh
+
+# Four-state reset simulation and the spare-stage regression, each with its fault copy
+xcheck:
+	tests/xcheck/run.sh
+	tests/xcheck/fault.sh
+
+spare-stage:
+	tests/spare_stage/run.sh
+	tests/spare_stage/fault.sh
+
+clean:
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(BUILD_DIR)/stamps
+
+FORCE:
