@@ -4,8 +4,8 @@ Kosciusko-EMT design review
 The plan of the block was reviewed before any design work, from the
 requirements and the plan alone, by working concrete cases through it.
 Rows R1 to R11 are the faults found then, S1 to S5 come from a second
-review of the plan, and F1 to F5 were found while the specification was
-written. Every fix marked as made is part of *Kosciusko-EMT
+review of the plan, F1 to F5 were found while the specification was
+written, and F6 and F7 came from the protocol models and the testbench. Every fix marked as made is part of *Kosciusko-EMT
 specification* and *Kosciusko-EMT interface*. ``L`` is the chain length,
 and test names are runs of the testbench.
 
@@ -169,9 +169,10 @@ and test names are runs of the testbench.
        segments 2 and 3 then hits with E's action pointer, E itself
        misses, and nothing tells the sender.
      - medium
-     - Open. Candidate: after a drop, take and ignore write-port transfers
-       up to the next ``write_last``, or flag the drop in ``STATUS``.
-     - ``test=mode`` once the rule is settled
+     - Fixed. An entry commits only if every segment up to ``L - 1`` was
+       received since the buffer was last emptied. Otherwise it is dropped
+       at its last transfer and ``FLAGS.entry_dropped`` is set.
+     - ``test=chain2``, ``test=chain4``, ``test=indirect``
    * - F2
      - A copy placed MY at x = 0 with a die width of 426.24 um puts its
        first reserved M7 track at 426.032 um, half a pitch between the
@@ -199,15 +200,37 @@ and test names are runs of the testbench.
        operation as ended, no counter or flag records it, and the sender
        still believes the entry is present.
      - low
-     - Open. Candidate: count uncorrectable internal reads, or flag them
-       in ``STATUS``.
-     - ``test=errors`` once the rule is settled
+     - Fixed. ``FLAGS.head_invalidated`` is set whenever an operation
+       finds its head uncorrectable and writes it invalid.
+     - ``test=errors``
    * - F5
      - ``core_rst_n`` falls just before edge e. The interface counts the
        core as in reset from e, but the reset synchronizer asserts only
        after e, so ``write_ready`` is still 1 there. A transfer at e is
        taken and then lost with the staged entry.
      - low
-     - Open. The interface needs to say that a transfer at that edge is
-       lost, or count the reset from the edge after it.
-     - ``test=core_reset`` once the wording is settled
+     - Fixed. The interface counts the reset from the edge after ``E``,
+       gates ``write_ready`` and the acknowledges with the synchronized
+       reset, and states that a transfer or key taken at ``E`` is dropped.
+     - ``test=core_reset``
+   * - F6
+     - The core is reset while the port holds ``reg_ack`` high and the
+       master lowers ``reg_req``. The reset clears the acknowledge, the
+       port returns to idle, but the core's request synchronizer still
+       shows the request at the end of the reset, so the core performs
+       the access again and raises an acknowledge that answers no
+       request. The next request can then take the old access's data.
+     - high
+     - Fixed. The core's request synchronizer, acknowledge and response
+       registers are not cleared by the core reset. They follow the
+       request, so an access performed before a core reset is answered
+       once with its own data and never repeated.
+     - register-handshake model (its failing variant keeps the old rule),
+       ``test=core_reset``
+   * - F7
+     - With eight blocks, ``SEED2`` names units 8 and 9, which do not
+       exist, and the read value was not defined.
+     - low
+     - Fixed. Seed bytes of units at or above ``NUM_BLOCKS`` read 0 and
+       ignore writes.
+     - ``test=chain4``

@@ -44,6 +44,7 @@ module way_select #(
   logic [11:0]          action_one [N];
   logic [11:0]          action_two [N];
   logic [11:0]          action_four [N];
+  logic [1:0]           chain_local;
   logic                 chain_two;
   logic                 chain_four;
   logic [N-1:0]         hit;
@@ -122,9 +123,20 @@ module way_select #(
     end
   end
 
+  // Copy the mode next to the pick
+  // The copy lags a MODE write by one cycle, which no lookup sees, because a
+  // mode is only taken while lookups are disabled and a clear must follow.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      chain_local <= '0;
+    end else begin
+      chain_local <= chain;
+    end
+  end
+
   // Choose the ways of the mode
-  assign chain_four = chain[1];
-  assign chain_two = chain[0] & ~chain[1];
+  assign chain_four = chain_local[1];
+  assign chain_two = chain_local[0] & ~chain_local[1];
 
   always_comb begin
     for (int w = 0; w < N; w++) begin
