@@ -44,7 +44,8 @@
       "+test=indirect",
       "+test=core_reset",
       "+test=mgmt_reset",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=seeds +mgmt_period_ns=0.1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -81,6 +81,7 @@ module exact_match_table_tb;
   // Run settings
   real core_period_ns = 0.952;
   real mgmt_period_ns = 4.0;
+  int reg_patience = 300;
   int latency = 7;
   int seed = 1;
   string test = "workload";
@@ -216,6 +217,7 @@ module exact_match_table_tb;
   longint keys_sampled = 0;
   longint keys_with_choice = 0;
   longint transfers_taken = 0;
+  longint transfer_edge = -1;
   longint operations_ended = 0;
 
   // Management-side state
@@ -528,6 +530,7 @@ module exact_match_table_tb;
     t = presented;
     presenting = 0;
     transfers_taken++;
+    transfer_edge = cycle;
     case (t.operation)
       2'd0: begin
         if (t.segment < model.chain) begin
@@ -704,7 +707,7 @@ module exact_match_table_tb;
       do begin
         @(negedge mgmt_clk);
         waited++;
-        if (waited > 300)
+        if (waited > reg_patience)
           abort($sformatf("no acknowledge for address %02h", reg_addr));
       end while (reg_ack !== 1'b1);
       data = reg_rdata;
@@ -718,7 +721,7 @@ module exact_match_table_tb;
       do begin
         @(negedge mgmt_clk);
         waited++;
-        if (waited > 300)
+        if (waited > reg_patience)
           abort("reg_ack did not fall");
       end while (reg_ack !== 1'b0);
       reg_write = 1'($urandom());
@@ -799,7 +802,9 @@ module exact_match_table_tb;
         mode_code = code;
         model.chain = 1 << code;
         clear_required = 1;
-        ready_low_from = cycle;
+
+        // Start one edge on, since a fast management clock can answer at the edge of the write itself
+        ready_low_from = cycle + 1;
         empty_staging();
       end
     endtask
@@ -813,14 +818,28 @@ module exact_match_table_tb;
             data[8*k +: 8] = values[index * 4 + k];
         if (index == 2)
           data[31:16] = '0;
-        reg_write_word(REG_SEED0 + 8'(index), data);
-        if (enable_state)
-          expected_flags |= FLAG_LOCKED;
+        write_seed_register(index, data);
       end
-      if (!enable_state)
-        for (int unit = 0; unit < HASH_UNITS; unit++)
-          model.set_seed(unit, values[unit]);
     endtask
+
+    task automatic write_seed_register(int index, bit [31:0] data);
+      reg_write_word(REG_SEED0 + 8'(index), data);
+      if (enable_state)
+        expected_flags |= FLAG_LOCKED;
+      else
+        for (int k = 0; k < 4; k++)
+          if (index * 4 + k < HASH_UNITS)
+            model.set_seed(index * 4 + k, data[8*k +: 8]);
+    endtask
+
+    // Seed bytes as read back, 0 for units beyond the table
+    function automatic bit [31:0] seed_register_value(int index);
+      bit [31:0] data = 0;
+      for (int k = 0; k < 4; k++)
+        if (index * 4 + k < NUM_BLOCKS)
+          data[8*k +: 8] = model.seed[index * 4 + k];
+      return data;
+    endfunction
 
     task automatic write_mask(key_t mask);
       for (int index = 0; index < 13; index++)
@@ -833,18 +852,9 @@ module exact_match_table_tb;
 
     task automatic check_configuration();
       expect_reg(REG_MODE, mode_code, 32'hFFFF_FFFF, "MODE");
-      for (int index = 0; index < 3; index++) begin
-        bit [31:0] data = 0;
-        bit [31:0] mask = 0;
-
-        // Compare only the seeds of units that exist, since the rest have nowhere to be held
-        for (int k = 0; k < 4; k++)
-          if (index * 4 + k < NUM_BLOCKS) begin
-            data[8*k +: 8] = model.seed[index * 4 + k];
-            mask[8*k +: 8] = 8'hFF;
-          end
-        expect_reg(REG_SEED0 + 8'(index), data, mask, $sformatf("SEED%0d", index));
-      end
+      for (int index = 0; index < 3; index++)
+        expect_reg(REG_SEED0 + 8'(index), seed_register_value(index), 32'hFFFF_FFFF,
+                   $sformatf("SEED%0d", index));
       for (int index = 0; index < 13; index++)
         expect_reg(REG_KEY_MASK0 + 8'(index), model.key_mask[32*index +: 32], 32'hFFFF_FFFF,
                    $sformatf("KEY_MASK%0d", index));
@@ -892,7 +902,12 @@ module exact_match_table_tb;
       core_rst_n = 1'b0;
       mgmt_rst_n = 1'b0;
       reg_req = 1'b0;
-      wait_mgmt(6);
+
+      // Hold each reset for its own clock, since the clock ratio is a run setting
+      fork
+        wait_mgmt(6);
+        wait_cycles(6);
+      join
       @(negedge core_clk);
       core_rst_n = 1'b1;
       @(negedge mgmt_clk);
@@ -909,6 +924,7 @@ module exact_match_table_tb;
       note($sformatf("configuring chain length %0d", 1 << code));
       expect_reg(REG_STATUS, 32'h1, 32'h1F, "STATUS after reset");
       expect_reg(REG_CONTROL, 0, 32'hFFFF_FFFF, "CONTROL after reset");
+      check_configuration();
       for (int unit = 0; unit < HASH_UNITS; unit++)
         seeds[unit] = random_seeds ? 8'($urandom()) : 8'h00;
       mask = '1;
@@ -1606,6 +1622,28 @@ module exact_match_table_tb;
       end
       for (int i = 0; i < 6; i++)
         check_indirect_read(ways_used[7 * i], rows_used[7 * i]);
+
+      note("double errors in every block at chain length 1");
+      for (int block = 0; block < NUM_BLOCKS; block++) begin
+        key_t key;
+        int first;
+        int second;
+        do begin
+          key = random_key();
+          row = row_of(block, key);
+        end while (row_taken(block, row, ways_used, rows_used));
+        ways_used.push_back(block);
+        rows_used.push_back(row);
+        head_word = make_word(model.segment_of(model.effective(key), 0), 3'($urandom()), 1'b1,
+                              12'($urandom()));
+        first = $urandom_range(127);
+        second = (first + $urandom_range(1, 127)) % 128;
+        head_word[first] ^= 1'b1;
+        head_word[second] ^= 1'b1;
+        indirect_raw_write(block, row, head_word);
+        check_indirect_read(block, row);
+        key_pool.push_back(key);
+      end
       write_enable(1);
       traffic = TRAFFIC_WORKLOAD;
       pool_percent = 90;
@@ -1794,6 +1832,7 @@ module exact_match_table_tb;
       indirect_entry(2, random_key(), 12'h111, 1, 1);
       indirect_delete(0, 5, 1);
       check_flags();
+      check_chain_read(1, row_of(1, key_pool[1]));
       begin
         transfer_t t;
         t.operation = 0;
@@ -1839,8 +1878,119 @@ module exact_match_table_tb;
         check_chain_read(i, row_of(i, key));
         wait_write_idle();
       end
+
+      note("staging commands while a write-port delete or action update waits");
+      for (int operation = 1; operation <= 2; operation++) begin
+        key_t target;
+        key = random_key();
+        install(1, key, 12'($urandom()));
+        target = random_key();
+        install(2, target, 12'($urandom()));
+        wait_write_idle();
+        traffic = TRAFFIC_FULL;
+        queue_simple(operation, 1, row_of(1, key), 12'($urandom()));
+        while (write_queue.size() > 0 || presenting)
+          @(posedge core_clk);
+        expect_reg(REG_STATUS, 32'h10, 32'h18, "STATUS with a write-port operation waiting");
+        indirect_entry(2, random_key(), 12'($urandom()), 1, 1);
+        indirect_delete(2, row_of(2, target), 1);
+        indirect_action(2, row_of(2, target), 12'($urandom()), 1);
+        expect_reg(REG_STATUS, 32'h10, 32'h18, "STATUS after refused staging commands");
+        check_flags();
+        traffic = TRAFFIC_WORKLOAD;
+        wait_write_idle();
+        check_chain_read(2, row_of(2, target));
+        check_chain_read(1, row_of(1, key));
+      end
+
+      note("staging command against a write-port delete or action update at nearby edges");
+      begin
+        int latest = 0;
+        bit stage_won = 0;
+
+        // Find the first delay at which the stage lands ahead of the write-port operation
+        for (int delay = 2; delay < 40 && !stage_won; delay++) begin
+          staging_race(delay, 1, stage_won);
+          latest = delay;
+        end
+        if (!stage_won)
+          error("the write-port operation was taken ahead of the stage at every delay");
+
+        // Repeat the delays around it, where both ports claim the buffer at one edge
+        for (int trial = 0; trial < 18; trial++)
+          staging_race(latest - trial % 3, 1 + trial % 2, stage_won);
+      end
       drain();
       check_counters(1);
+      check_flags();
+    endtask
+
+    // Race a register-port stage against a write-port delete or action update.
+    // Full traffic keeps the write-port operation waiting past the acknowledge, so exactly one
+    // port can own the staging buffer whatever the edge at which the core performs the command.
+    task automatic staging_race(int delay, int operation, output bit stage_won);
+      key_t key;
+      int way;
+      int segment;
+      longint request_edge;
+      longint answer_edge;
+      longint taken_before;
+      bit [31:0] ignored;
+      bit [31:0] status;
+      bit [31:0] flags;
+      bit refused;
+      bit owned;
+      bit transfer_seen;
+      wait_write_idle();
+      key = pool_key();
+      way = $urandom_range(model.ways() - 1);
+      segment = $urandom_range(model.chain - 1);
+      write_indirect_address($urandom_range(255), $urandom_range(15), $urandom_range(model.ways() - 1),
+                             segment);
+      write_indirect_data({24'($urandom()), random_segment()});
+
+      // Raise the command, then offer the write-port operation some cycles later
+      traffic = TRAFFIC_FULL;
+      wait_cycles($urandom_range(3));
+      taken_before = transfers_taken;
+      reg_begin(1, REG_IND_CMD, {27'($urandom()) << 5, 1'b1, 1'b0, 3'(IND_STAGE)});
+      request_edge = cycle;
+      wait_cycles(delay);
+      queue_simple(operation, way, row_of(way, key), 12'($urandom()));
+      reg_wait_ack(ignored);
+      answer_edge = cycle;
+      reg_end();
+      read_status(status);
+      reg_read_word(REG_FLAGS, flags);
+      transfer_seen = transfers_taken != taken_before;
+      refused = flags[2];
+      owned = status[3];
+      note($sformatf("stage raised at %0d, answered at %0d, transfer %s, stage %s", request_edge,
+                     answer_edge, transfer_seen ? $sformatf("taken at %0d", transfer_edge) : "waiting",
+                     refused ? "refused" : "taken"));
+
+      // Check that exactly one port took the buffer
+      if (refused == owned)
+        error($sformatf("STATUS.staging_register %0d with FLAGS.indirect_refused %0d", owned, refused));
+      else if (owned && transfer_seen)
+        error("both the register-port stage and the write-port operation were taken");
+      else if (refused && !(transfer_seen && transfer_edge <= answer_edge))
+        error("stage refused with no write-port operation waiting");
+
+      stage_won = owned && !refused;
+
+      // Release the buffer
+      if (refused) begin
+        expected_flags |= FLAG_INDIRECT_REFUSED;
+      end else begin
+        forbid_transfer = 1;
+        wait_cycles(40);
+        forbid_transfer = 0;
+        write_indirect_command(IND_ABANDON, 0, 0);
+        empty_staging();
+      end
+      traffic = TRAFFIC_WORKLOAD;
+      wait_write_idle();
       check_flags();
     endtask
 
@@ -2124,6 +2274,65 @@ module exact_match_table_tb;
       check_flags();
     endtask
 
+    // Seed registers written back to back, and lookups under the new seeds
+    task automatic run_seeds();
+      int order [$];
+      start_block(0, 1, 0);
+      check_configuration();
+      traffic = TRAFFIC_WORKLOAD;
+      pool_percent = 80;
+      for (int i = 0; i < 16; i++)
+        install(i % model.ways(), random_key(), 12'($urandom()));
+      wait_write_idle();
+      wait_cycles(200);
+      for (int round = 0; round < 6; round++) begin
+        int code;
+        code = round % 3;
+        note($sformatf("seed round %0d at chain length %0d", round, 1 << code));
+        wait_write_idle();
+        write_enable(0);
+        if (code != mode_code) begin
+          write_mode(code);
+          run_clear();
+          key_pool.delete();
+        end
+
+        // Write each register and read it straight back
+        order = '{0, 1, 2};
+        order.shuffle();
+        foreach (order[i]) begin
+          write_seed_register(order[i], $urandom());
+          expect_reg(REG_SEED0 + 8'(order[i]), seed_register_value(order[i]), 32'hFFFF_FFFF,
+                     $sformatf("SEED%0d read right after its write", order[i]));
+        end
+
+        // Write all three back to back, one of them twice, then read them
+        order.shuffle();
+        order.push_back(order[$urandom_range(2)]);
+        foreach (order[i])
+          write_seed_register(order[i], $urandom());
+        check_configuration();
+
+        // Look up old and new entries under the new seeds
+        write_enable(1);
+        check_flags();
+        for (int i = 0; i < 12; i++)
+          install(i % model.ways(), random_key(), 12'($urandom()));
+        wait_write_idle();
+        check_chain_read(0, row_of(0, key_pool[key_pool.size() - 1]));
+        wait_cycles(300);
+
+        // Locked writes change nothing
+        write_seed_register(round % 3, $urandom());
+        check_flags();
+        check_configuration();
+        wait_cycles(100);
+      end
+      drain();
+      check_counters(1);
+      check_flags();
+    endtask
+
   endclass
 
   // Watchdog
@@ -2135,6 +2344,9 @@ module exact_match_table_tb;
   // Clocks
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("mgmt_period_ns=%f", mgmt_period_ns));
+    if (mgmt_period_ns < 4.0)
+      reg_patience = int'(300.0 * 4.0 / mgmt_period_ns);
     fork
       forever #(core_period_ns / 2.0) core_clk = ~core_clk;
       forever #(mgmt_period_ns / 2.0) mgmt_clk = ~mgmt_clk;
@@ -2155,7 +2367,8 @@ module exact_match_table_tb;
       count_high[i] = 0;
       count_window[i] = 0;
     end
-    $display("test %s, seed %0d, latency %0d, core period %0.3f ns", test, seed, latency, core_period_ns);
+    $display("test %s, seed %0d, latency %0d, core period %0.3f ns, management period %0.3f ns", test, seed,
+             latency, core_period_ns, mgmt_period_ns);
 
     // Check the fast CRC against the bit-serial one
     for (int i = 0; i < 20; i++) begin
@@ -2182,6 +2395,7 @@ module exact_match_table_tb;
       "core_reset": steps.run_core_reset();
       "mgmt_reset": steps.run_mgmt_reset();
       "random": steps.run_random();
+      "seeds": steps.run_seeds();
       default: abort($sformatf("unknown test %s", test));
     endcase
     steps.wait_write_idle();
