@@ -28,7 +28,7 @@ SYNTH_NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
 FLOORPLAN_DB := $(BUILD_DIR)/floorplan/floorplan.odb
 PLACE_DB := $(BUILD_DIR)/place/place.odb
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-fault clean ci model xcheck spare-stage FORCE
+.PHONY: all synth floorplan place check-place check-place-fault check-floorplan check-floorplan-fault clean ci model xcheck spare-stage FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -62,16 +62,25 @@ $(SYNTH_NETLIST): $(BUILD_DIR)/stamps/synth
 	$(call timed,$(YOSYS) -c flow/synth.tcl,synth)
 
 $(BUILD_DIR)/stamps/floorplan: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/power_grid.tcl constraints/func.sdc $(RULES_FILE))
+	$(call stamp,$(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/power_grid.tcl constraints/func.sdc $(RULES_FILE))
 
 $(FLOORPLAN_DB): $(BUILD_DIR)/stamps/floorplan
 	$(call timed,$(OPENROAD_RUN) flow/floorplan.tcl,floorplan)
 
 $(BUILD_DIR)/stamps/place: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$(FLOORPLAN_DB) flow/setup.tcl flow/place.tcl flow/pins.tcl flow/picture.py constraints/func.sdc $(RULES_FILE))
+	$(call stamp,$(FLOORPLAN_DB) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/pins.tcl flow/picture.py scripts/report_cuts.tcl constraints/func.sdc $(RULES_FILE))
 
 $(PLACE_DB): $(BUILD_DIR)/stamps/place
 	$(call timed,$(OPENROAD_RUN) flow/place.tcl,place)
+
+# Check the placed database for unconstrained endpoints, constraints that
+# match nothing, illegal macros and open supplies, then show that the check
+# catches each spoiled case
+check-place: $(PLACE_DB)
+	CHECK_ODB=$(PLACE_DB) $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_place.tcl
+
+check-place-fault: $(PLACE_DB)
+	tests/check_fault/run.sh place $(PLACE_DB)
 
 # Check the placed database against the floorplan, then show that the check
 # catches each spoiled case

@@ -16,7 +16,11 @@ link_design $design
 read_sdc $repository/constraints/func.sdc
 set_parasitics
 
-# Measure the synthesized cells and SRAMs
+# Replace the flops by scan flops
+source $repository/flow/scan.tcl
+scan::replace_flops
+
+# Measure the cells and SRAMs
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -30,7 +34,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[string match DFF* [$master getName]]} {
+    if {[string match SDF* [$master getName]]} {
         incr flop_count
     }
 }
@@ -39,13 +43,11 @@ set sram_master_db [[lindex $srams 0 1] getMaster]
 set sram_width [expr {double([$sram_master_db getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master_db getHeight]) / $dbu}]
 set sram_area [expr {[llength $srams] * $sram_width * $sram_height}]
-puts [format "Synthesized cells %.0f um2 with %d flops, %d SRAMs %.0f um2" $cell_area $flop_count [llength $srams] $sram_area]
+puts [format "Cells %.0f um2 with %d scan flops, %d SRAMs %.0f um2" $cell_area $flop_count [llength $srams] $sram_area]
 
-# Size the core for half utilization after scan and repair
-# Each scan flop (SDFHx1) is five sites wider than the DFFHQNx1 it replaces, and
-# repair and the clock tree are allowed a tenth of the cell area.
-set scan_area [expr {$flop_count * 5 * $site_width * $row_height}]
-set expected_area [expr {($cell_area + $scan_area) * 1.10}]
+# Size the core for half utilization after repair
+# Repair and the clock tree are allowed a tenth of the cell area.
+set expected_area [expr {$cell_area * 1.10}]
 set target_utilization 0.50
 set north_band 11.0
 set rows [expr {int(ceil(($sram_height + $north_band) / $row_height))}]

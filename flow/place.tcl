@@ -19,31 +19,72 @@ if {![file exists $::env(RULES_FILE)]} {
 }
 source $::env(RULES_FILE)
 rules::pad_cells
+source $repository/flow/scan.tcl
 
-# Place once without pins, then put the pins near their cells
+# Cap the fanout that repair leaves
+# Without a cap, repair buffers scan_enable, with its 10,000 loads, as one long
+# chain of slew repeaters that takes over 2 ns.
+set_max_fanout 32 [current_design]
+
+# Place once without pins
 # The global placer ignores the padding set for legalization, so it pads every
 # cell by the same site on each side, buffers and inverters too.
 set density 0.55
 global_placement -skip_io -density $density -pad_left 1 -pad_right 1
+
+# Put the pins near their cells
 source $repository/flow/pins.tcl
 place_pins -hor_layers M4 -ver_layers M5
 
 # Place for timing and routability
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
+write_db $output/global_place.odb
+
+# Stitch the scan chains where the flops now stand, and move the scan pins to their ends
+scan::stitch_chains
+place_pins -hor_layers M4 -ver_layers M5
 estimate_parasitics -placement
+
+# Report timing before repair
+set reports $output/reports
+file mkdir $reports
+proc report_slack {label} {
+    puts [format "%s: setup WNS %.1f ps, TNS %.1f ps at the slow corner, hold WNS %.1f ps at the fast corner" $label \
+        [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+        [sta::worst_slack -min -corner fast]]
+}
+report_slack "Before repair"
+report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > $reports/hold_before_repair.txt
 
 # Repair slew, capacitance and fanout
 repair_design
+global_connect
 puts "Cells after repair: [llength [get_cells *]]"
+
+# Legalize
+detailed_placement
+estimate_parasitics -placement
+report_slack "After design repair"
+
+# Repair setup, with LVT and RVT first
+# SLVT is kept out of the first pass so that the second one uses it only on
+# the paths that the slower thresholds could not close.
+set fast_cells [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $fast_cells
+repair_timing -setup -verbose
+unset_dont_use $fast_cells
+set_dont_use $dont_use
+report_slack "After repair without SLVT"
+repair_timing -setup -verbose
+global_connect
 
 # Legalize
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+report_slack "After timing repair"
 
-# Report timing at the slow corner
-set reports $output/reports
-file mkdir $reports
+# Report timing
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $reports/setup.txt
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > $reports/hold.txt
@@ -100,6 +141,11 @@ puts "Placement written to $output/place.odb"
 # A few rounds of rip-up show where the overflow sits. Removing it is the
 # router's job at its own stage, and takes about a minute a round here.
 global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $reports/congestion.rpt -verbose
+write_guides $output/place.guide
+
+# Count the wires across each macro pair
+source $repository/scripts/report_cuts.tcl
+report_cuts $output/place.guide $reports/cuts.txt
 
 # Draw the placed layout
 puts [exec klayout -zz -r $repository/flow/picture.py -rd def_file=$output/place.def \

@@ -34,8 +34,10 @@ foreach flavour $flavours {
 }
 
 # Cells kept out of mapping and repair
-# DFFHQx4 has no scan twin, so it must never reach the netlist that scan insertion swaps.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ* DFFASRHQN* DHL* DLL*}
+# DFFHQx4 has no scan twin, so it must never reach the netlist that scan
+# insertion swaps. Of the scan flops only SDFHx1 is allowed, which repair may
+# move between thresholds.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx2* SDFHx3* SDFHx4* ICG* DFFHQx4_ASAP7* DFFLQ* DFFASRHQN* DHL* DLL*}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set pass_buffer {BUFx2_ASAP7_75t_L A Y}

@@ -67,7 +67,8 @@ set broken {}
 set mixed {}
 set lengths {}
 set ends {}
-foreach bterm [lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} $scan_in] {
+set named_ports [lmap bterm $scan_in {list [$bterm getName] $bterm}]
+foreach bterm [lmap entry [lsort -dictionary -index 0 $named_ports] {lindex $entry 1}] {
   set net [$bterm getNet]
   set length 0
   set domains {}

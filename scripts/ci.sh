@@ -43,6 +43,7 @@ step spare_stage tests/spare_stage/run.sh
 step spare_stage_fault tests/spare_stage/fault.sh
 step place make THREADS="$threads" place
 step place_checks make THREADS="$threads" check-place
+step place_checks_fault make THREADS="$threads" check-place-fault
 step floorplan_check make THREADS="$threads" check-floorplan
 step floorplan_check_fault make THREADS="$threads" check-floorplan-fault
 step early signoff_partial build/ci/early.log --early build/place/place.odb --out build/signoff/ci_early
