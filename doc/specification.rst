@@ -162,6 +162,18 @@ before the SRAM address latch, while the key passes from stage
 one command. The command names a set of blocks, a row, read or write, and
 the word.
 
+The write port has an input register. Every transfer is captured at the
+edge that takes it and decoded in the next cycle, because the port's
+inputs arrive 520 ps into the cycle and the ownership and completeness
+logic behind them is deeper than the 400 ps that are left. For the same
+reason the staging owner that the register port's refusal logic reads is
+purely registered. A register-port staging command that meets a
+write-port transfer at the same edge is refused one cycle later, and
+``write_ready`` is held low for that cycle. With an L = 4 entry and every
+SRAM cycle free, ``write_ready`` is low for ten cycles after the last
+transfer: one for the input register, one to start the operation, then
+the head read, the gap of ``R``, three tails and the head.
+
 A read returns through the block's readback register, which is separate
 from the corrected-word register of the lookup path. The readback register
 holds the corrected word and its error flags until the next internal read,
@@ -314,9 +326,13 @@ shorter than 14 um beside a macro cannot hold a tap.
 Size
 ~~~~
 
-The figures below are first estimates. The measured ones come from the
-trial synthesis and placement records in ``runs/``, which are still to be
-filled in.
+The figures below are the first estimates of the plan. The trial
+synthesis gave 48,760 cells and 7,502 um² of standard cells at
+``NUM_BLOCKS`` = 8, and the floorplan script sizes the core from the
+synthesized area with the scan flops and a repair allowance. The result
+is a core of 427.248 x 95.04 um in a die of 431.616 x 99.584 um, which
+the trial placement fills to 49% (run records *Trial synthesis and block
+count* and *Trial placement*).
 
 ============================ =====================================================
 item                         derivation
@@ -520,7 +536,28 @@ run            what it does
 ``mgmt_reset`` management reset alone with an access pending, and an access in the
                first cycle after it
 ``random``     random mix of all of the above, seed 7
+``seeds``      seed writes read back at once and back to back, installs and lookups
+               under new seeds, a seed write while enabled. It runs the management
+               clock at 0.1 ns, so that a seed write that takes too many core
+               cycles shows in the next access. The domains are asynchronous, so
+               any clock ratio is a legal case
 ============== ======================================================================
+
+Known weaknesses of the testbench, found by drawing mutants with other
+seeds (``signoff run --only mutants --seed 2`` and ``--seed 3``):
+
+* A wrong comparator bit in one block's decoder is caught only by a
+  single error at that bit in that block. The bench injects 43 single-error
+  positions and one double error in each block, not all 1,024.
+* A management reset synchronizer that releases one edge early, and held
+  request fields that a management reset corrupts, change no outcome that
+  the interface specifies, because the acknowledge synchronizer resets
+  high and a dropped access is an allowed outcome.
+* A register write to ``IND_DATA`` in the same cycle as a read-result beat
+  cannot be told apart from a write just before the copy.
+* An entry whose last transfer meets a ``MODE`` write or a clear at one
+  edge is erased by the clear that follows, so only ``COMMIT_COUNT`` could
+  show the difference, and the bench allows either count.
 
 Further runs:
 

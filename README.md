@@ -1,0 +1,100 @@
+# Kosciusko-EMT
+
+Kosciusko-EMT is the exact-match table of one match-action stage of a
+4.8 Tb/s switch. Every core cycle it takes a 416-bit key and a packet tag,
+hashes the masked key to a row in each way with eight CRC-8 units, reads
+that row from eight 256x128 SRAM blocks, corrects each word with a Hsiao
+SEC-DED code, compares the stored key segments and returns hit, way,
+action pointer and tag seven cycles later. The boot configuration makes
+the table eight ways of one block, four of two or two of four. A write
+unit installs versioned entries in the cycles without a key, and a
+register port on an asynchronous 250 MHz clock holds configuration,
+counters and indirect access. The block is one flat level,
+`exact_match_table`, on ASAP7 at 1.05 GHz, and is placed 384 times in the
+chip.
+
+![Placed layout](doc/images/placed.png)
+
+*The trial placement (run record "Trial placement"), drawn by
+`flow/picture.py`: eight upright SRAMs (yellow) against the south edge,
+each pair facing a shared logic column, the north band above them and the
+west region at the left. The placer still crowds the middle columns.*
+
+## Status
+
+The block is at the trial netlist: the full RTL with its testbench, the
+protocol models, the constraints and the flow through placement. No
+clock tree, routing, GDS or hand-off view exists yet, and the full
+sign-off run has not been made, so nothing is signed off. RTL freeze has
+not been declared.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| lookups per us (testbench workload) | at least 980 | 984.8 | `signoff --only bench`, commit 99c9faf |
+| standard cells at `NUM_BLOCKS` = 8 | about 50,000 | 48,760 | trial synthesis |
+| latency | at most 9 cycles | 7 | testbench, every result |
+| utilization at placement | 50% | 49% | trial placement |
+| placed setup WNS at SS, func, scan in, ideal clocks | -48 ps or better | 0.0 ps (TNS 0.0) | trial placement |
+| SLVT share | at most 32% | 1.3% of 51,005 cells | trial placement |
+| hold at FF | met | not judged before the clock tree | |
+| core clock skew, insertion | 80 ps, 350 ps | no clock tree yet | |
+| static IR drop | 3% per rail | not run | |
+| mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `signoff --only mutants`, commit 99c9faf |
+| line and branch coverage | 90% | 99.5%, 99.1% | `signoff --only coverage`, commit 99c9faf |
+| east-west wires at the worst macro-pair cut | under 60% of free tracks | 64.5% (column 1 to 2) | trial placement |
+| manufacturability rules on the routed block | clean | no routed block yet | |
+
+Every figure names its run. The run records in `runs/` give the tool
+lines behind them.
+
+## Building
+
+The project needs these tools, as installed on the build machine:
+`signoff` (the sign-off command, which judges the design), OpenROAD with
+the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with
+`read_slang`, Verilator, Icarus Verilog, KLayout and, for `make model`
+only, rumur (Debian package `rumur`).
+
+| command | what it does |
+|---|---|
+| `make ci` | the landing checks below; this is the test command |
+| `make synth`, `make floorplan`, `make place` | the flow stage by stage into `build/` |
+| `make check-floorplan`, `make check-place` | the placed design against the floorplan, scan and constraint targets |
+| `make xcheck`, `make spare-stage` | the four-state reset simulation and the spare-stage regression, each with its fault copy |
+| `make model` | the Murphi models of the entry update and the register handshake (outside CI) |
+
+Each stage reruns when the content of its inputs changes. `THREADS`
+(default 4) pins the thread count, since runs repeat exactly only at a
+fixed count. `NUM_BLOCKS` can be set for a trial build, which goes to
+`build/blocksN`.
+
+`make ci` runs `signoff run signoff/exact_match_table.toml --only
+lock,design,bench,mutants`, the four-state reset simulation and the
+spare-stage regression with their fault copies, the flow through
+placement, the placement and floorplan checks with their fault cases, and
+`signoff run --early` on the placed database. It ends with a line of the
+form `N passed, N failed`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | reference model package and testbench |
+| `model/` | Murphi models and their runner |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | synthesis, floorplan, pins, power grid, rules, placement |
+| `scripts/` | CI driver and the project's own checks |
+| `tests/` | four-state, spare-stage and check fault tests, with `tests/cases/` |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, interface, integration notes, design review, protocol models |
+| `runs/` | run table and run records |
+
+## Open items
+
+- Clock trees, routing, GDS, the full sign-off run in both modes and the
+  hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC).
+- A second extraction with the reserved tracks filled, for the coupling
+  of the chip's wires there (design review, S2).
+- Flat timing across a hierarchy does not apply: the block is one flat
+  level.
