@@ -5,6 +5,7 @@
     "rtl/synchronizer.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/sram_256x128.sv",
+    "rtl/secded_code_pkg.sv",
     "rtl/secded_encoder.sv",
     "rtl/secded_decoder.sv",
     "rtl/segment_compare.sv",
