@@ -497,6 +497,14 @@ SLVT share                              at most 32% of cells
 scan shift                              10 ns, ports at 40% of the period
 ======================================= =======================================
 
+The block's database has the reserved M6 and M7 tracks empty, but the
+chip routes its own wires there, so a wire on the track beside a reserved
+one sees a switching neighbour in the chip that the block's extraction
+does not. Timing is therefore closed twice: once on the block as routed,
+and once on a copy with a wire drawn on every reserved track, extracted
+with worst-case coupling, for setup at SS and hold at FF. The hand-off
+timing views are written from the worse of the two for each arc.
+
 Throughput is one key per cycle outside the write slots. With one cycle
 in sixteen free, 15/16 x 1.0504 GHz = 984.8 M lookups/s, against the
 required 980 M (0.98 G) lookups/s. The workload run reports it as lookups
@@ -564,6 +572,9 @@ Further runs:
 * The spare-stage regression builds the RTL once with ``PRE`` = 4 and once
   with ``POST`` = 2, and runs the workload and the longest chain against
   the model at latency 8.
+* A filled-track timing run, on a copy of the routed database with a wire
+  on every reserved M6 and M7 track, extracted and timed at SS and FF.
+  It is not built yet, because the block is not routed yet.
 * A four-state reset simulation in Icarus starts from unknown inputs and no
   initial values, releases both resets, and fails if any control output is
   still unknown.
