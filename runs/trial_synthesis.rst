@@ -26,10 +26,11 @@ and readback registers and the compare. Eight blocks give 48,760 cells,
 plan, which serves 8 to 10 blocks, so the arrangement for 6 or 7 blocks
 (design review, R11) is not needed.
 
-The netlist that was placed afterwards comes from a slightly newer RTL
-(commit d6cc4ad, write-port input register and decoder parity): 48,754
-cells, 10,121 flops and 7,502 um2 of standard cells. The eight macros add
-11,236 um2.
+Later RTL changes moved the count a little. The RTL of commit d6cc4ad
+(write-port input register and decoder parity) gave 48,754 cells, and the
+RTL of commit d22cf83 (chain setting copied next to the way pick), which
+the trial placement used, gives 48,983 cells with 10,123 flops. The eight
+macros add 11,236 um2.
 
 Outline
 -------

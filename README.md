@@ -31,7 +31,7 @@ not been declared.
 | target | limit | measured | run |
 |---|---|---|---|
 | lookups per us (testbench workload) | at least 980 | 984.8 | `signoff --only bench`, commit 99c9faf |
-| standard cells at `NUM_BLOCKS` = 8 | about 50,000 | 48,760 | trial synthesis |
+| standard cells at `NUM_BLOCKS` = 8 | about 50,000 | 48,983 synthesized, 51,005 placed | trial synthesis, trial placement |
 | latency | at most 9 cycles | 7 | testbench, every result |
 | utilization at placement | 50% | 49% | trial placement |
 | placed setup WNS at SS, func, scan in, ideal clocks | -48 ps or better | 0.0 ps (TNS 0.0) | trial placement |
@@ -73,7 +73,8 @@ lock,design,bench,mutants`, the four-state reset simulation and the
 spare-stage regression with their fault copies, the flow through
 placement, the placement and floorplan checks with their fault cases, and
 `signoff run --early` on the placed database. It ends with a line of the
-form `N passed, N failed`.
+form `N passed, N failed`, and took 25 minutes at 4 threads on a clean
+clone of commit 368b73d (12 passed, 0 failed).
 
 ## Layout of the repository
 
