@@ -2,24 +2,71 @@ Runs
 ====
 
 One row for each run that decided something. Slack is at SS in the
-``func`` mode and hold at FF. The commit is the one whose flow and RTL
-made the run.
+``func`` mode and hold at FF, both with ideal clocks, since no run has
+reached the clock tree yet. The commit is the one whose flow and RTL made
+the run. No run has been routed, so there is no DRC count.
 
-=======================  ======================  ===========  =========  =========  ========  ========  =====  ===============
-run                      commit                  stage        WNS (ps)   TNS (ns)   hold      overflow  DRC    std-cell area
-=======================  ======================  ===========  =========  =========  ========  ========  =====  ===============
-trial synthesis          RTL snapshot before     synthesis    --         --         --        --        --     7,502 um2
-                         d6cc4ad
-first placement          8316dce flow, RTL       placement    -292.7     -33.0      -13.2     --        --     --
-                         before d6cc4ad
-placement without        8316dce flow,           placement    -53.5      -7.9       -11.3     681       --     7,829 um2
-scan or repair           d6cc4ad RTL
-trial placement          43fbe63 flow,           placement    0.0        0.0        -10.9     see       --     8,665 um2
-                         d22cf83 RTL                                                           cuts
-=======================  ======================  ===========  =========  =========  ========  ========  =====  ===============
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - std-cell area (um2)
+   * - trial synthesis
+     - RTL snapshot before d6cc4ad
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 7,502
+   * - first placement
+     - 8316dce flow, RTL before d6cc4ad
+     - placement
+     - -292.7
+     - -33.0
+     - -13.2
+     - --
+     - --
+     - --
+   * - placement without scan or repair
+     - 8316dce flow, d6cc4ad RTL
+     - placement
+     - -53.5
+     - -7.9
+     - -11.3
+     - 681 (global route, 5 rounds)
+     - --
+     - 7,829
+   * - trial placement
+     - 43fbe63 flow, d22cf83 RTL
+     - placement with scan and repair
+     - 0.0
+     - 0.0
+     - -10.9
+     - worst cut 64.5% of free M4 and M6 tracks
+     - --
+     - 8,665
+   * - placement regions (stopped)
+     - 247a844 flow, changed placement script
+     - placement, before setup repair
+     - -1172.6
+     - -2,738
+     - -11.1
+     - --
+     - --
+     - --
 
 Records:
 
 * *Trial synthesis and block count*
 * *First placement: write port and SRAM read stage*
 * *Trial placement*
+* *Placement regions for the middle cuts*

@@ -93,6 +93,14 @@ clone of commit 368b73d (12 passed, 0 failed).
 
 ## Open items
 
+- The cut between logic columns 1 and 2 uses 64.5% of its free M4 and M6
+  tracks, over the aim of 60%, because the placer crowds the middle
+  columns. Placement regions held the cells in their columns but cost
+  1.1 ns of slack (run record "Placement regions for the middle cuts"),
+  so the trial placement stands until a better attempt.
+- The SRAM read stage meets at 0.0 ps with ideal clocks, with no margin
+  for the clock tree yet.
+
 - Clock trees, routing, GDS, the full sign-off run in both modes and the
   hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC).
 - A second extraction with the reserved tracks filled, for the coupling
