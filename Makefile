@@ -111,3 +111,4 @@ clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(BUILD_DIR)/stamps
 
 FORCE:
+include flow/backend.mk

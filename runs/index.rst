@@ -2,8 +2,8 @@ Runs
 ====
 
 One row for each run that decided something. Slack is at SS in the
-``func`` mode and hold at FF, both with ideal clocks, since no run has
-reached the clock tree yet. The commit is the one whose flow and RTL made
+``func`` mode and hold at FF, both with ideal clocks up to the
+placement; the clock tree trial gives propagated-clock figures. The commit is the one whose flow and RTL made
 the run. No run has been routed, so there is no DRC count.
 
 .. list-table::
@@ -63,6 +63,15 @@ the run. No run has been routed, so there is no DRC count.
      - --
      - --
      - --
+   * - clock tree and global route trial
+     - flow of this record, older placement without scan
+     - global route (detailed route not finished)
+     - -17.0
+     - -0.055
+     - +4.0
+     - 0 (layer derating 0.10)
+     - --
+     - --
 
 Records:
 
@@ -70,3 +79,4 @@ Records:
 * *First placement: write port and SRAM read stage*
 * *Trial placement*
 * *Placement regions for the middle cuts*
+* *Clock tree and global route trial*

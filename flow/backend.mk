@@ -1,0 +1,67 @@
+# Clock tree, routing and layout stream
+
+CLOCK_DB := $(BUILD_DIR)/clock/clock.odb
+ROUTE_DB := $(BUILD_DIR)/route/final.odb
+ROUTE_DEF := $(BUILD_DIR)/route/final.def
+GDS_FILE := $(BUILD_DIR)/gds/$(DESIGN).gds
+KLAYOUT ?= klayout
+
+# Detailed routing takes over an hour at four threads, and the router's result
+# depends on the thread count.
+ROUTE_TIME_LIMIT ?= 4h
+
+# Kit views for the stream
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_FLAVOURS := L R SL
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef
+STREAM_GDS := $(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+.PHONY: clock route gds clock-report clock-report-fault clean-backend
+
+clock: $(CLOCK_DB)
+route: $(ROUTE_DB)
+gds: $(GDS_FILE)
+
+$(BUILD_DIR)/stamps/clock: $(PLACE_DB) FORCE
+	$(call stamp,$(PLACE_DB) flow/setup.tcl flow/clock.tcl constraints/func.sdc $(RULES_FILE))
+
+$(CLOCK_DB): $(BUILD_DIR)/stamps/clock
+	$(call timed,$(OPENROAD_RUN) flow/clock.tcl,clock)
+
+$(BUILD_DIR)/stamps/route: $(CLOCK_DB) FORCE
+	$(call stamp,$(CLOCK_DB) flow/setup.tcl flow/route.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(THREADS))
+
+$(ROUTE_DB) $(ROUTE_DEF) &: $(BUILD_DIR)/stamps/route
+	$(call timed,timeout $(ROUTE_TIME_LIMIT) $(OPENROAD_RUN) flow/route.tcl,route)
+
+$(BUILD_DIR)/stamps/gds: $(ROUTE_DEF) FORCE
+	$(call stamp,$(ROUTE_DEF) flow/gds.py $(STREAM_LEFS) $(STREAM_GDS))
+
+$(GDS_FILE): $(BUILD_DIR)/stamps/gds
+	$(call timed,$(KLAYOUT) -zz -r flow/gds.py -rd design=$(DESIGN) -rd def_file=$(ROUTE_DEF) \
+		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(STREAM_LEFS)" \
+		-rd gds_files="$(STREAM_GDS)" -rd empty_cells='fakeram.*' -rd out_file=$@,gds)
+
+# Measure the tree against its targets, then show that a spoiled tree fails
+clock-report: $(CLOCK_DB)
+	CLOCK_ODB=$(CLOCK_DB) $(OPENROAD) -exit -no_init scripts/clock_report.tcl
+
+clock-report-fault: $(CLOCK_DB)
+	@mkdir -p $(BUILD_DIR)/clock_fault
+	CASE_INPUT=$(CLOCK_DB) CASE_OUTPUT=$(BUILD_DIR)/clock_fault/late_leaf.odb \
+		CASE_SCRIPT=tests/cases/clock_report_late_leaf.tcl \
+		$(OPENROAD) -exit -no_init tests/check_fault/mutate.tcl > $(BUILD_DIR)/clock_fault/mutate.log 2>&1
+	@if CLOCK_ODB=$(BUILD_DIR)/clock_fault/late_leaf.odb $(OPENROAD) -exit -no_init scripts/clock_report.tcl \
+		> $(BUILD_DIR)/clock_fault/report.log 2>&1; then \
+		grep -E "^(PASS|FAIL) " $(BUILD_DIR)/clock_fault/report.log; \
+		echo "clock-report-fault: the spoiled tree passed"; exit 1; fi
+	@grep -E "^(PASS|FAIL) " $(BUILD_DIR)/clock_fault/report.log
+	@grep -q "^FAIL  core clock skew " $(BUILD_DIR)/clock_fault/report.log || \
+		{ echo "clock-report-fault: the report failed, but not on skew"; exit 1; }
+	@echo "clock-report-fault: the spoiled tree failed as expected"
+
+clean: clean-backend
+clean-backend:
+	rm -rf $(BUILD_DIR)/clock $(BUILD_DIR)/route $(BUILD_DIR)/gds $(BUILD_DIR)/clock_fault

@@ -1,0 +1,173 @@
+# Clock tree
+
+source [file dirname [info script]]/setup.tcl
+set output $build/clock
+file mkdir $output
+
+# Read the placed design
+read_timing_views
+read_db $build/place/place.odb
+read_sdc $repository/constraints/func.sdc
+set_parasitics
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Load the manufacturability rules
+if {![file exists $::env(RULES_FILE)]} {
+    error "clock: $::env(RULES_FILE) is missing, so the trunk layers and cell padding can't be applied"
+}
+source $::env(RULES_FILE)
+rules::pad_cells
+rules::clock_layers
+
+# Take the SRAM clock pins off the clock net
+# The tree builder would put the macros on a tree of their own and clock them
+# well before the registers, so they join the register tree once it is built.
+set block [ord::get_db_block]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        lappend sram_clock_pins $pin
+        $pin disconnect
+    }
+}
+puts "Disconnected [llength $sram_clock_pins] SRAM clock pins"
+
+# Build the trees
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Build without non-default rules, with which repair_timing after the tree can
+# stop on ODB-0445. Build without dummy loads too, since a load cell on a leaf
+# net makes that net part of the trunk, which must stay on M6 and M7.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# Collect the buffers of the ungated core_clk tree
+proc ungated_buffers {block port} {
+    set buffers {}
+    set pending [list [[$block findBTerm $port] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $buffers
+}
+
+# Find the mean register clock arrival
+estimate_parasitics -placement
+set total 0.0
+set registers [all_registers -clock core_clk -edge_triggered -clock_pins]
+foreach pin $registers {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+}
+set mean_arrival [expr {$total / [llength $registers]}]
+
+# Give each SRAM a copy of a nearby tree buffer
+# The copy shares that buffer's input, so it arrives when the buffer does. The
+# buffer is chosen to clock the SRAM about 40 ps ahead of the mean register,
+# which splits the slack between the address stage and the read stage and
+# helps the SRAM's 50 ps hold. Each micron away counts as a picosecond.
+set target [expr {$mean_arrival - 40.0}]
+set candidates {}
+foreach inst [ungated_buffers $block core_clk] {
+    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    lappend candidates [list $inst $arrival {*}[$inst getLocation]]
+}
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+foreach pin $sram_clock_pins {
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_cost 0
+    foreach candidate $candidates {
+        lassign $candidate inst arrival x y
+        set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+        set cost [expr {abs($arrival - $target) + $distance}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $candidate
+            set best_cost $cost
+        }
+    }
+    lassign $best original arrival
+    set buffer [odb::dbInst_create $block [$original getMaster] sram_clkbuf_$index]
+    set net [odb::dbNet_create $block sram_clk_$index]
+    $net setSigType CLOCK
+    foreach iterm [$original getITerms] {
+        if {[$iterm isInputSignal]} {
+            [$buffer findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+            [$buffer findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+    }
+    $pin connect $net
+
+    # place the copy just outside the macro's pin edge
+    set macro [[$pin getInst] getBBox]
+    if {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x} {
+        set x [expr {[$macro xMin] - 2 * $dbu}]
+    } else {
+        set x [expr {[$macro xMax] + $dbu}]
+    }
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s clk from %s, a copy of %s at %.1f ps, mean register arrival %.1f ps" \
+        [[$pin getInst] getName] [$buffer getName] [$original getName] $arrival $mean_arrival]
+    incr index
+}
+global_connect
+estimate_parasitics -placement
+repair_clock_nets
+
+# Read the constraints again with the tree built
+# Port budgets now count from the mean register clock arrival, which only
+# exists once the tree does.
+set ::clock_tree_built 1
+read_sdc $repository/constraints/func.sdc
+estimate_parasitics -placement
+
+# Report the tree before repair
+set reports $output/reports
+file mkdir $reports
+report_clock_skew -digits 1 > $reports/skew_before_repair.txt
+report_clock_latency -digits 1 > $reports/latency_before_repair.txt
+puts "Slow corner setup with the tree: WNS [format %.1f [sta::worst_slack -max -corner slow]] ps"
+puts "Fast corner hold with the tree: WNS [format %.1f [sta::worst_slack -min -corner fast]] ps"
+
+# Repair setup, then hold
+# The hold margin covers the gap between placement estimates and extracted
+# wires, most of all on the SRAM inputs with their 50 ps hold.
+repair_timing -setup -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 15 -max_buffer_percent 25 -max_utilization 70
+
+# Legalize with the padding
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report timing at both corners
+report_clock_skew -digits 1 > $reports/skew.txt
+report_clock_latency -digits 1 > $reports/latency.txt
+report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/setup.txt
+report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -digits 1 > $reports/hold.txt
+puts "Slow corner setup: WNS [format %.1f [sta::worst_slack -max -corner slow]] ps, TNS [format %.1f [sta::total_negative_slack -max -corner slow]] ps"
+puts "Fast corner hold: WNS [format %.1f [sta::worst_slack -min -corner fast]] ps, TNS [format %.1f [sta::total_negative_slack -min -corner fast]] ps"
+report_design_area
+puts "Cells after repair: [llength [get_cells *]]"
+
+# Save
+write_db $output/clock.odb
+puts "Clock tree written to $output/clock.odb"

@@ -23,10 +23,13 @@ west region at the left. The placer still crowds the middle columns.*
 ## Status
 
 The block is at the trial netlist: the full RTL with its testbench, the
-protocol models, the constraints and the flow through placement. No
-clock tree, routing, GDS or hand-off view exists yet, and the full
-sign-off run has not been made, so nothing is signed off. RTL freeze has
-not been declared.
+protocol models, the constraints and the flow through placement. The
+clock-tree, routing and GDS stages (`make clock`, `make route`,
+`make gds`) exist and have been tried up to global route on an older
+placement, where the core clock tree still misses its skew and insertion
+targets. No routed database, GDS or hand-off view has been made, and the
+full sign-off run has not been made, so nothing is signed off. RTL freeze
+has not been declared.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -37,7 +40,7 @@ not been declared.
 | placed setup WNS at SS, func, scan in, ideal clocks | -48 ps or better | 0.0 ps (TNS 0.0) | trial placement |
 | SLVT share | at most 32% | 1.3% of 51,005 cells | trial placement |
 | hold at FF | met | not judged before the clock tree | |
-| core clock skew, insertion | 80 ps, 350 ps | no clock tree yet | |
+| core clock skew, insertion at SS | 80 ps, 350 ps | 129.9 ps, 394.4 ps on an older placement | clock tree trial |
 | static IR drop | 3% per rail | not run | |
 | mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `signoff --only mutants`, commit 99c9faf |
 | line and branch coverage | 90% | 99.5%, 99.1% | `signoff --only coverage`, commit 99c9faf |
@@ -59,6 +62,7 @@ only, rumur (Debian package `rumur`).
 |---|---|
 | `make ci` | the landing checks below; this is the test command |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage into `build/` |
+| `make clock`, `make route`, `make gds`, `make clock-report` | the later stages, tried only up to global route so far |
 | `make check-floorplan`, `make check-place` | the placed design against the floorplan, scan and constraint targets |
 | `make xcheck`, `make spare-stage` | the four-state reset simulation and the spare-stage regression, each with its fault copy |
 | `make model` | the Murphi models of the entry update and the register handshake (outside CI) |
