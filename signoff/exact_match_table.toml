@@ -26,7 +26,7 @@ reason = "request level of the four-phase register handshake, from the managemen
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control_registers.acknowledge"]
+from = ["u_control_registers.acknowledge_state"]
 reason = "acknowledge level of the four-phase register handshake, from the core domain"
 
 [[crossing]]
