@@ -79,6 +79,7 @@ grids), and ``make check-floorplan`` with the chains stitched passes.
 The sign-off command's logic checks were also run on this placed
 database, through a copy of the configuration whose ``files.odb`` named
 it (``signoff run ... --only size,structure,crossings``): all three pass,
-with 46,490 logic cells against the planned 100,000 ceiling, no latch,
+with 46,490 logic cells against the planned size of 100,000 that the
+locked limits give (the requirements estimate 50,000), no latch,
 loop or undriven net, and every crossing matching its listed scheme in
 ``func`` mode. Shift mode is not searched for crossings.
