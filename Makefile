@@ -28,7 +28,7 @@ SYNTH_NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
 FLOORPLAN_DB := $(BUILD_DIR)/floorplan/floorplan.odb
 PLACE_DB := $(BUILD_DIR)/place/place.odb
 
-.PHONY: all synth floorplan place check-place check-place-fault check-floorplan check-floorplan-fault clean ci model xcheck spare-stage FORCE
+.PHONY: all synth floorplan place check-place check-place-fault check-floorplan check-floorplan-fault clean ci model xcheck spare-stage scan-shift FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -106,6 +106,11 @@ xcheck:
 spare-stage:
 	tests/spare_stage/run.sh
 	tests/spare_stage/fault.sh
+
+# Shift through every scan chain of the placed database, then a spoiled copy
+scan-shift: $(PLACE_DB)
+	tests/scan_shift/run.sh $(PLACE_DB)
+	tests/scan_shift/fault.sh $(PLACE_DB)
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(BUILD_DIR)/stamps

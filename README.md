@@ -45,6 +45,7 @@ has not been declared.
 | mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `make ci` on a clean clone of commit 247a844 |
 | line and branch coverage | 90% | 99.5%, 99.1% | `signoff --only coverage`, commit 99c9faf |
 | east-west wires at the worst macro-pair cut | under 60% of free tracks | 64.5% (column 1 to 2) | trial placement |
+| scan shift through every chain | every chain shifts | 8 chains, 10,123 flops, no mismatch or unknown | `tests/scan_shift/run.sh` on the trial placement |
 | manufacturability rules on the routed block | clean | no routed block yet | |
 
 Every figure names its run. The run records in `runs/` give the tool
@@ -65,6 +66,7 @@ only, rumur (Debian package `rumur`).
 | `make clock`, `make route`, `make gds`, `make clock-report` | the later stages, tried only up to global route so far |
 | `make check-floorplan`, `make check-place` | the placed design against the floorplan, scan and constraint targets |
 | `make xcheck`, `make spare-stage` | the four-state reset simulation and the spare-stage regression, each with its fault copy |
+| `make scan-shift` | a four-state shift through every scan chain of the placed netlist in Icarus, and two spoiled copies |
 | `make model` | the Murphi models of the entry update and the register handshake (outside CI) |
 
 Each stage reruns when the content of its inputs changes. `THREADS`
