@@ -83,3 +83,9 @@ with 46,490 logic cells against the planned size of 100,000 that the
 locked limits give (the requirements estimate 50,000), no latch,
 loop or undriven net, and every crossing matching its listed scheme in
 ``func`` mode. Shift mode is not searched for crossings.
+
+The scan shift simulation (``tests/scan_shift/run.sh``) passes on this
+database: seven core chains of 1,434 or 1,435 flops and a management
+chain of 79, all 10,123 scan flops on a chain, each output matching its
+input after exactly the traced length with the traced polarity, and no
+unknown value.
