@@ -7,11 +7,11 @@ you place this block 384 times. Each copy sits between the stage's match
 crossbar on the north and its action engine on the south, takes one key
 per core cycle and returns its result seven cycles later.
 
-The block is at the trial netlist stage. No placed or routed view exists
-yet, so none of the hand-off views below can be delivered, and every size
-and power figure in these notes is an estimate from *Kosciusko-EMT
-specification*. Measured figures will come from the run records in
-``runs/``.
+The block is at the trial netlist stage. It has been placed with scan
+(die 431.616 x 99.584 um), but not routed, so none of the hand-off views
+below can be delivered yet. Power figures in these notes are estimates
+from *Kosciusko-EMT specification*, and the measured sizes come from the
+run record *Trial placement*.
 
 Placement
 ---------
