@@ -16,10 +16,10 @@ run record *Trial placement*.
 Placement
 ---------
 
-The first estimate of the core is 426 x 95 um, a strip about 4.5 times as
-wide as it is high, derived in *Kosciusko-EMT specification*, section
-"Floorplan". The die is the core rounded up to a multiple of 0.256 um
-(four M6 or M7 tracks) in each direction.
+The core is 427.248 x 95.04 um, a strip 4.5 times as wide as it is high,
+derived in *Kosciusko-EMT specification*, section "Floorplan". The die,
+431.616 x 99.584 um, is the core with its margin rounded up to a multiple
+of 0.256 um (four M6 or M7 tracks) in each direction.
 
 Every fourth M6 and M7 track, counted from the die origin, is reserved for
 your routes across the stage. With the kit's track offset of 0.016 um and
