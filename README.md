@@ -33,7 +33,7 @@ has not been declared.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lookups per us (testbench workload) | at least 980 | 984.8 | `make ci` on a clean clone of commit 247a844 |
+| lookups per us (testbench workload) | at least 980 | 984.8 | `make ci` on a clean clone of commit fb29a1e |
 | standard cells at `NUM_BLOCKS` = 8 | about 50,000 | 48,983 synthesized, 51,005 placed | trial synthesis, trial placement |
 | latency | at most 9 cycles | 7 | testbench, every result |
 | utilization at placement | 50% | 49% | trial placement |
@@ -42,7 +42,7 @@ has not been declared.
 | hold at FF | met | +4.0 ps at global route on an older placement | clock tree trial |
 | core clock skew, insertion at SS | 80 ps, 350 ps | 129.9 ps, 394.4 ps on an older placement | clock tree trial |
 | static IR drop | 3% per rail | not run | |
-| mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `make ci` on a clean clone of commit 247a844 |
+| mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `make ci` on a clean clone of commit fb29a1e |
 | line and branch coverage | 90% | 99.5%, 99.1% | `signoff --only coverage`, commit 99c9faf |
 | east-west wires at the worst macro-pair cut | under 60% of free tracks | 64.5% (column 1 to 2) | trial placement |
 | scan shift through every chain | every chain shifts | 8 chains, 10,123 flops, no mismatch or unknown | `tests/scan_shift/run.sh` on the trial placement |
@@ -79,8 +79,8 @@ lock,design,bench,mutants`, the four-state reset simulation and the
 spare-stage regression with their fault copies, the flow through
 placement, the placement and floorplan checks with their fault cases, and
 `signoff run --early` on the placed database. It ends with a line of the
-form `N passed, N failed`, and took 26 minutes at 4 threads on a clean
-clone of commit 247a844 (12 passed, 0 failed).
+form `N passed, N failed`, and took 24 minutes at 4 threads on a clean
+clone of commit fb29a1e (12 passed, 0 failed).
 
 ## Layout of the repository
 
