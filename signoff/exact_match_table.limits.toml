@@ -88,3 +88,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_lookups_per_us"
 min = 980
+
+# Outline at RTL freeze: die 431.616 x 99.584 um at 50% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 42983
