@@ -43,8 +43,8 @@
       "+test=errors",
       "+test=mode",
       "+test=indirect",
-      "+test=core_reset",
-      "+test=mgmt_reset",
+      "+test=core_reset+core_reset_access+core_reset_handshake",
+      "+test=mgmt_reset+mgmt_reset_access",
       "+test=random +seed=7",
       "+test=seeds +mgmt_period_ns=0.1"
     ]

@@ -208,6 +208,8 @@ module exact_match_table_tb;
   bit scramble_ignored = 1;
   bit idle_garbage = 1;
   int write_gap_percent = 0;
+  bit write_hold = 0;
+  bit offer_in_reset = 0;
   key_t key_pool [$];
 
   // Register shadows
@@ -237,6 +239,7 @@ module exact_match_table_tb;
   bit clear_pending = 0;
   longint ready_seen_edge = -1;
   longint ready_low_from = -1;
+  longint ready_low_edges = 0;
 
   // Figures
   longint results_seen = 0;
@@ -597,6 +600,8 @@ module exact_match_table_tb;
         error("write_ready is 1 while the core is in reset");
       if (write_op_active && cycle > write_op_last_edge)
         finish_write_op();
+    end else begin
+      ready_low_edges++;
     end
     if (write_valid === 1'b1 && write_ready === 1'b1) begin
       if (forbid_transfer)
@@ -640,7 +645,7 @@ module exact_match_table_tb;
 
   // Drive the next write transfer
   task automatic drive_write_port();
-    if (!presenting && write_queue.size() > 0 && !core_held
+    if (!presenting && write_queue.size() > 0 && (!core_held || offer_in_reset) && !write_hold
         && (write_gap_percent == 0 || $urandom_range(99) >= write_gap_percent)) begin
       presented = write_queue.pop_front();
       presenting = 1;
@@ -667,6 +672,25 @@ module exact_match_table_tb;
       end
     end
   endtask
+
+  // Offer the next queued transfer between clock edges
+  // Drive it from a process of its own rather than from the sequence class, so
+  // that the logic behind the port wakes at once.
+  event offer_now;
+
+  always @(offer_now) begin
+    presented = write_queue.pop_front();
+    presenting = 1;
+    write_valid = 1'b1;
+    write_operation = presented.operation;
+    write_way = W'(presented.way);
+    write_row = 8'(presented.row);
+    write_segment = 2'(presented.segment);
+    write_last = presented.last;
+    write_entry_valid = presented.entry_valid;
+    write_key = presented.key;
+    write_action = presented.action;
+  end
 
   // Core edge
   always @(posedge core_clk) begin
@@ -2202,6 +2226,398 @@ module exact_match_table_tb;
       check_flags();
     endtask
 
+    // Every port offered through a core reset and in the first cycle after it
+    task automatic run_core_reset_access();
+      int used_ways [$];
+      int used_rows [$];
+      start_block(1, 1, 1);
+      traffic = TRAFFIC_WORKLOAD;
+      pool_percent = 70;
+      for (int round = 0; round < 4; round++) begin
+        key_t key;
+        key_t held_key;
+        int way;
+        int length;
+        int kept;
+        longint taken_before;
+        bit [31:0] seed_value;
+        bit [31:0] status;
+        bit access_done;
+
+        // Install six entries that the reset must leave in the SRAM, then four on other rows
+        // that are still being written when it comes
+        note($sformatf("core reset access %0d: entries at rest", round));
+        key_pool.delete();
+        used_ways.delete();
+        used_rows.delete();
+        length = model.chain;
+        kept = 6;
+        for (int i = 0; i < kept + 4; i++) begin
+          if (i == kept)
+            wait_write_idle();
+          do begin
+            key = random_key();
+            way = $urandom_range(model.ways() - 1);
+          end while (row_taken(way, row_of(way, key), used_ways, used_rows));
+          used_ways.push_back(way);
+          used_rows.push_back(row_of(way, key));
+          install(way, key, 12'($urandom()));
+        end
+        wait_cycles(12 + 9 * round);
+
+        // Reset the core under full traffic
+        note($sformatf("core reset access %0d: reset with %0d transfers queued, operation %s", round,
+                       write_queue.size() + presenting, write_op_active ? "running" : "idle"));
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        traffic = TRAFFIC_FULL;
+        wait (core_held);
+
+        // Offer an entry on the write port from inside the reset
+        held_key = random_key();
+        offer_in_reset = 1;
+        taken_before = transfers_taken;
+        queue_entry(0, held_key, 12'($urandom()));
+        wait_cycles(6);
+
+        // Raise a register write inside the reset, at its release or just after it
+        seed_value = $urandom();
+        access_done = 0;
+        fork
+          begin
+            int waited = 0;
+            if (round == 2)
+              wait (core_held && core_release_count > 0);
+            if (round == 3)
+              wait (!core_held);
+            reg_begin(1, REG_SEED0 + 8'd1, seed_value);
+            do begin
+              @(negedge mgmt_clk);
+              waited++;
+              if (reg_ack === 1'b1 && core_held)
+                error("reg_ack rose while the core was in reset");
+              if (waited > reg_patience)
+                abort("no acknowledge for the register write around the core reset");
+            end while (reg_ack !== 1'b1);
+            reg_end();
+            access_done = 1;
+          end
+        join_none
+        if (round < 2) begin
+          wait (reg_req === 1'b1);
+          repeat (round == 0 ? 40 : 2)
+            @(negedge core_clk);
+        end else begin
+          wait_cycles(4);
+          @(negedge core_clk);
+        end
+        core_rst_n = 1'b1;
+        do
+          @(negedge core_clk);
+        while (core_held);
+        if (!key_at_release)
+          error("no key in the first cycle after the core reset");
+        traffic = TRAFFIC_WORKLOAD;
+        wait (access_done);
+
+        // Check that the write waited for the release and was performed once
+        if (transfers_taken != taken_before)
+          error("write port took a transfer while a clear was required after the core reset");
+        read_status(status);
+        if (status[4:0] != 5'h01)
+          error($sformatf("STATUS reads %02h after the core reset", status[4:0]));
+        expect_reg(REG_SEED0 + 8'd1, seed_value, 32'hFFFF_FFFF, "SEED1 written around the core reset");
+        for (int k = 0; k < 4; k++)
+          model.set_seed(4 + k, seed_value[8*k +: 8]);
+
+        // Read back the entries that were at rest
+        table_known = 1;
+        for (int i = 0; i < kept; i++)
+          for (int p = 0; p < length; p++)
+            check_indirect_read(used_ways[i] * length + p, used_rows[i]);
+        table_known = 0;
+        note($sformatf("core reset access %0d: %0d entries read back", round, kept));
+
+        // Let the clear end, which takes the entry offered through the reset
+        run_clear();
+        wait_write_idle();
+        offer_in_reset = 0;
+        if (transfers_taken == taken_before)
+          error("the entry offered through the core reset was not taken after the clear");
+        key_pool.push_back(held_key);
+        check_indirect_read(0, row_of(0, held_key));
+        write_enable(1);
+        check_flags();
+        wait_cycles(200);
+
+        // Return to chain length 2
+        write_enable(0);
+        write_mode(1);
+        run_clear();
+        write_enable(1);
+        check_flags();
+      end
+      drain();
+      check_counters();
+    endtask
+
+    // Register accesses that the core performed before its reset
+    task automatic run_core_reset_handshake();
+      start_block(1, 1, 0);
+      traffic = TRAFFIC_WORKLOAD;
+      pool_percent = 70;
+      for (int round = 0; round < 8; round++) begin
+        bit read_access;
+        bit drop_in_reset;
+        bit [31:0] value;
+        bit [31:0] second_value;
+        bit [31:0] answer;
+        int waited;
+        string access_name;
+        string request_name;
+        read_access = round % 2 == 0;
+        drop_in_reset = (round / 2) % 2 == 1;
+        value = 32'($urandom_range(32'h3FFFF, 1));
+        second_value = value ^ 32'h2_A5A5;
+        access_name = read_access ? "read" : "write";
+        request_name = drop_in_reset ? "lowered inside it" : "held through it";
+        note($sformatf("core reset handshake %0d: %s answered before the reset, request %s", round,
+                       access_name, request_name));
+
+        // Entries in flight and an access that the core has answered
+        for (int i = 0; i < 4; i++)
+          install(i % 4, random_key(), 12'($urandom()));
+        if (read_access) begin
+          reg_write_word(REG_IND_ADDR, value);
+          reg_begin(0, REG_IND_ADDR, $urandom());
+        end else begin
+          reg_begin(1, REG_IND_ADDR, value);
+        end
+        reg_wait_ack(answer);
+        if (read_access && answer != value)
+          error($sformatf("IND_ADDR read gave %08h, expected %08h", answer, value));
+
+        // Reset the core with the request still high
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        traffic = TRAFFIC_FULL;
+        for (int i = 0; i < 3 + round / 4 * 3; i++) begin
+          @(negedge mgmt_clk);
+          if (reg_ack !== 1'b1 || reg_rdata !== answer)
+            error($sformatf("reg_ack %b, reg_rdata %08h in the core reset, expected 1 and %08h",
+                            reg_ack, reg_rdata, answer));
+        end
+
+        if (drop_in_reset) begin
+          // Lower the request inside the reset, then raise one that must wait for the release
+          reg_req = 1'b0;
+          waited = 0;
+          do begin
+            @(negedge mgmt_clk);
+            waited++;
+          end while (reg_ack !== 1'b0 && waited < 8);
+          if (reg_ack !== 1'b0)
+            error("reg_ack did not fall in the core reset after the request fell");
+          reg_write = 1'b1;
+          reg_addr = REG_IND_ADDR;
+          reg_wdata = second_value;
+          reg_req = 1'b1;
+          repeat (6) begin
+            @(negedge mgmt_clk);
+            if (reg_ack === 1'b1)
+              error("reg_ack rose while the core was in reset");
+          end
+          @(negedge core_clk);
+          core_rst_n = 1'b1;
+          waited = 0;
+          do begin
+            @(negedge mgmt_clk);
+            waited++;
+            if (reg_ack === 1'b1 && core_held)
+              error("reg_ack rose while the core was in reset");
+            if (waited > reg_patience)
+              abort("no acknowledge for the register write raised in the core reset");
+          end while (reg_ack !== 1'b1);
+          reg_end();
+        end else begin
+          // Hold the request through the release
+          @(negedge core_clk);
+          core_rst_n = 1'b1;
+          do
+            @(negedge core_clk);
+          while (core_held);
+          for (int i = 0; i < 6; i++) begin
+            @(negedge mgmt_clk);
+            if (reg_ack !== 1'b1 || reg_rdata !== answer)
+              error($sformatf("reg_ack %b, reg_rdata %08h after the core reset with the request high, expected 1 and %08h",
+                              reg_ack, reg_rdata, answer));
+          end
+          reg_end();
+        end
+        traffic = TRAFFIC_WORKLOAD;
+
+        // The reset undid the access performed before it, and nothing performed it again
+        expect_reg(REG_IND_ADDR, drop_in_reset ? second_value : 32'h0, 32'hFFFF_FFFF,
+                   "IND_ADDR after the core reset");
+
+        // Bring the table back
+        write_mode(1);
+        run_clear();
+        write_enable(1);
+        check_flags();
+      end
+      drain();
+      check_counters();
+    endtask
+
+    // Requests held in a management reset, and every port in the first cycle after it
+    task automatic run_mgmt_reset_access();
+      bit [31:0] address_value;
+      start_block(1, 1, 0);
+      traffic = TRAFFIC_WORKLOAD;
+      pool_percent = 70;
+      for (int i = 0; i < 8; i++)
+        install(i % 4, random_key(), 12'($urandom()));
+      wait_write_idle();
+      address_value = 32'h0001_2345;
+      reg_write_word(REG_IND_ADDR, address_value);
+      for (int round = 0; round < 6; round++) begin
+        int kind;
+        bit across;
+        bit idle_port;
+        bit [31:0] new_value;
+        bit [31:0] data;
+        longint low_before;
+        longint taken_before;
+        longint keys_before;
+        longint first_edge;
+        int waited;
+        int last_way;
+        key_t last_key;
+        string access_name;
+        kind = round % 3;
+        across = round == 3 || round == 5;
+        idle_port = round % 2 == 1;
+        new_value = address_value ^ 32'($urandom_range(32'h3FFFF, 1));
+        case (kind)
+          0: access_name = "IND_ADDR write";
+          1: access_name = "CONTROL write";
+          default: access_name = "IND_ADDR read";
+        endcase
+        if (across)
+          access_name = {access_name, " held through the reset"};
+        else
+          access_name = {access_name, " inside the reset"};
+        if (idle_port)
+          access_name = {access_name, ", write port idle"};
+        else
+          access_name = {access_name, ", writes in flight"};
+        note($sformatf("management reset access %0d: %s", round, access_name));
+
+        // Queue writes that run through the reset, or hold one back for the first cycle after it
+        if (idle_port) begin
+          wait_write_idle();
+          write_hold = 1;
+        end else begin
+          for (int i = 0; i < 2; i++)
+            install($urandom_range(model.ways() - 1), random_key(), 12'($urandom()));
+        end
+        last_way = $urandom_range(model.ways() - 1);
+        last_key = random_key();
+        install(last_way, last_key, 12'($urandom()));
+        traffic = TRAFFIC_FULL;
+        low_before = ready_low_edges;
+        taken_before = transfers_taken;
+
+        // Assert the reset and raise a request inside it
+        @(negedge mgmt_clk);
+        mgmt_rst_n = 1'b0;
+        repeat (2)
+          @(negedge mgmt_clk);
+        reg_write = kind != 2;
+        reg_addr = (kind == 1) ? REG_CONTROL : REG_IND_ADDR;
+        reg_wdata = (kind == 1) ? ($urandom() & ~32'h1) : new_value;
+        reg_req = 1'b1;
+        repeat (4 + round % 2)
+          @(negedge mgmt_clk);
+        if (!across) begin
+          reg_req = 1'b0;
+          @(negedge mgmt_clk);
+        end
+        mgmt_rst_n = 1'b1;
+
+        // Raise the next access so that the first edge out of the reset samples it
+        repeat (2)
+          @(negedge mgmt_clk);
+        if (!across) begin
+          reg_write = kind == 2;
+          reg_addr = (kind == 1) ? REG_CONTROL : REG_IND_ADDR;
+          reg_wdata = new_value;
+          reg_req = 1'b1;
+        end
+
+        // Offer the held transfer for the first core edge after that
+        @(posedge mgmt_clk);
+        #0.001;
+        if (mgmt_held)
+          abort("the management reset did not end when expected");
+        first_edge = cycle + 1;
+        keys_before = keys_sampled;
+        note($sformatf("management reset access %0d: %0d transfers taken during the reset", round,
+                       transfers_taken - taken_before));
+        if (idle_port) begin
+          -> offer_now;
+          write_hold = 0;
+        end
+        wait (cycle == first_edge);
+        if (keys_sampled != keys_before + 1)
+          error("no key in the first core cycle after the management reset");
+        if (idle_port && transfer_edge != first_edge)
+          error("write port did not take the transfer offered in the first core cycle after the management reset");
+        if (idle_port && ready_low_edges != low_before)
+          error($sformatf("write_ready was low in %0d cycles while the write port was idle through the management reset",
+                          ready_low_edges - low_before));
+        traffic = TRAFFIC_WORKLOAD;
+
+        // Finish the first access after the reset
+        waited = 0;
+        do begin
+          @(negedge mgmt_clk);
+          waited++;
+          if (waited > reg_patience)
+            abort("no acknowledge for the first access after the management reset");
+        end while (reg_ack !== 1'b1);
+        data = reg_rdata;
+        reg_end();
+        if (across && kind == 0)
+          address_value = new_value;
+        else if (across && data != address_value)
+          error($sformatf("IND_ADDR read held through the management reset gave %08h, expected %08h",
+                          data, address_value));
+        else if (!across && kind == 0 && data != address_value)
+          error($sformatf("IND_ADDR reads %08h after a write held inside the management reset, expected %08h",
+                          data, address_value));
+        else if (!across && kind == 1 && data[0] !== 1'b1)
+          error("CONTROL.enable reads 0 after a write held inside the management reset");
+        else if (!across && kind == 2)
+          address_value = new_value;
+
+        // Check that the configuration and the writes went on unchanged
+        expect_reg(REG_IND_ADDR, address_value, 32'hFFFF_FFFF, "IND_ADDR after the management reset");
+        expect_reg(REG_CONTROL, 32'h1, 32'hFFFF_FFFF, "CONTROL after the management reset");
+        check_configuration();
+        wait_write_idle();
+        check_chain_read(last_way, row_of(last_way, last_key));
+        check_flags();
+
+        // Restore the address that the read-back moved
+        reg_write_word(REG_IND_ADDR, address_value);
+      end
+      drain();
+      check_counters(1);
+      check_flags();
+    endtask
+
     // Mixed random traffic and operations
     task automatic run_random();
       int code;
@@ -2388,6 +2804,17 @@ module exact_match_table_tb;
 
   // Test sequence
   bench_sequence steps;
+  string names [$];
+
+  // Split a list of tests joined by '+'
+  function automatic void split_tests(string list, ref string parts [$]);
+    int start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == "+") begin
+        parts.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
 
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -2416,23 +2843,35 @@ module exact_match_table_tb;
     end
 
     steps = new();
-    case (test)
-      "workload": steps.run_workload();
-      "chain1": steps.run_chain(0);
-      "chain2": steps.run_chain(1);
-      "chain4": steps.run_chain(2);
-      "update": steps.run_update();
-      "errors": steps.run_errors();
-      "mode": steps.run_mode();
-      "indirect": steps.run_indirect();
-      "core_reset": steps.run_core_reset();
-      "mgmt_reset": steps.run_mgmt_reset();
-      "random": steps.run_random();
-      "seeds": steps.run_seeds();
-      default: abort($sformatf("unknown test %s", test));
-    endcase
-    steps.wait_write_idle();
-    steps.drain();
+
+    // Run each test of the list in turn
+    split_tests(test, names);
+    foreach (names[i]) begin
+      int errors_before;
+      errors_before = errors;
+      note($sformatf("test %s", names[i]));
+      case (names[i])
+        "workload": steps.run_workload();
+        "chain1": steps.run_chain(0);
+        "chain2": steps.run_chain(1);
+        "chain4": steps.run_chain(2);
+        "update": steps.run_update();
+        "errors": steps.run_errors();
+        "mode": steps.run_mode();
+        "indirect": steps.run_indirect();
+        "core_reset": steps.run_core_reset();
+        "core_reset_access": steps.run_core_reset_access();
+        "core_reset_handshake": steps.run_core_reset_handshake();
+        "mgmt_reset": steps.run_mgmt_reset();
+        "mgmt_reset_access": steps.run_mgmt_reset_access();
+        "random": steps.run_random();
+        "seeds": steps.run_seeds();
+        default: abort($sformatf("unknown test %s", names[i]));
+      endcase
+      steps.wait_write_idle();
+      steps.drain();
+      note($sformatf("test %s done with %0d errors", names[i], errors - errors_before));
+    end
     note($sformatf("%0d keys (%0d with more than one allowed result), %0d results, %0d hits",
                    keys_sampled, keys_with_choice, results_seen, hits_seen));
     note($sformatf("%0d write transfers, %0d write-port operations ended", transfers_taken,
