@@ -530,36 +530,93 @@ rules of the interface to writes in flight. The self-checking testbench
 drives the ports from *Kosciusko-EMT interface* alone and compares every
 result with the model.
 
-============== ======================================================================
-run            what it does
-============== ======================================================================
-``workload``   keys in 15 of 16 cycles with installs, deletes and action updates
-               throughout. It measures lookups per microsecond and gives the activity
-               for power
-``chain1``,    lookups and installs in each chain length over every way
+======================== ======================================================================
+test                     what it does
+======================== ======================================================================
+``workload``             keys in 15 of 16 cycles with installs, deletes and action updates
+                         throughout. It measures lookups per microsecond and gives the activity
+                         for power
+``chain1``,              lookups and installs in each chain length over every way
 ``chain2``,
 ``chain4``
-``update``     installs sharing segment 0 with live entries in back-to-back free
-               cycles, action updates under full traffic, deletes, every
-               ``write_operation`` code
-``errors``     single and double errors injected by raw writes, a double error in a
-               head followed by an update of that entry, the error counters
-``mode``       mode change with entries installed, enable before and after the
-               clear, mask and seed writes while enabled, keys while disabled,
-               ``write_ready`` from reset and mode write until the clear ends
-``indirect``   indirect installs under traffic, raw write while enabled, staging
-               contention between the ports, abandon
-``core_reset`` core reset alone in mid-traffic and mid-commit, with an access in
-               the first cycle after it
-``mgmt_reset`` management reset alone with an access pending, and an access in the
-               first cycle after it
-``random``     random mix of all of the above, seed 7
-``seeds``      seed writes read back at once and back to back, installs and lookups
-               under new seeds, a seed write while enabled. It runs the management
-               clock at 0.1 ns, so that a seed write that takes too many core
-               cycles shows in the next access. The domains are asynchronous, so
-               any clock ratio is a legal case
-============== ======================================================================
+``update``               installs sharing segment 0 with live entries in back-to-back free
+                         cycles, action updates under full traffic, deletes, every
+                         ``write_operation`` code
+``errors``               single and double errors injected by raw writes, a double error in a
+                         head followed by an update of that entry, the error counters
+``mode``                 mode change with entries installed, enable before and after the
+                         clear, mask and seed writes while enabled, keys while disabled,
+                         ``write_ready`` from reset and mode write until the clear ends
+``indirect``             indirect installs under traffic, raw write while enabled, staging
+                         contention between the ports, abandon
+``core_reset``           core reset alone in mid-traffic and mid-commit, with an access in
+                         the first cycle after it
+``core_reset_access``    core reset under full traffic with commits in flight. An entry is
+                         offered on the write port from inside the reset, and a register
+                         write is raised inside the reset, at its release or just after it.
+                         Entries at rest are read back before the clear
+``core_reset_handshake`` register reads and writes that the core answered before its reset,
+                         with the request held through the reset or lowered inside it
+``mgmt_reset``           management reset alone with an access pending, and an access in the
+                         first cycle after it
+``mgmt_reset_access``    register requests raised inside a management reset, dropped there
+                         or held through its release, with writes in flight or the write
+                         port idle, and a key, a transfer and a register access in the first
+                         cycle after it
+``random``               random mix of all of the above, seed 7
+``seeds``                seed writes read back at once and back to back, installs and lookups
+                         under new seeds, a seed write while enabled. It runs the management
+                         clock at 0.1 ns, so that a seed write that takes too many core
+                         cycles shows in the next access. The domains are asynchronous, so
+                         any clock ratio is a legal case
+======================== ======================================================================
+
+Each run of the testbench names one test, or several joined by ``+``, which
+then run in turn and each start from a reset of both domains. The sign-off
+command allows twelve runs, so the reset tests share two of them
+(``core_reset+core_reset_access+core_reset_handshake`` and
+``mgmt_reset+mgmt_reset_access``).
+
+Each reset is tested alone in mid-traffic, and every port is offered an
+access in the first cycle after each reset ends, which is edge ``H + 2`` of
+*Kosciusko-EMT interface*, section "Clocks and resets". The tests that show
+each case are these:
+
+=========================== ========================== ================================================
+case                        tests                      outcome checked
+=========================== ========================== ================================================
+core reset alone, in        ``core_reset``,            ``result_valid`` and ``write_ready`` are 0,
+mid-traffic                 ``core_reset_access``,     registers and counters read their reset values
+                            ``core_reset_handshake``   and ``STATUS`` reads 1. Entries at rest read back
+                                                       unchanged. An access that the core answered
+                                                       before the reset keeps ``reg_ack`` and its data,
+                                                       and it is not performed again
+management reset alone, in  ``mgmt_reset``,            ``reg_ack`` and ``reg_rdata`` are 0, and a
+mid-traffic                 ``mgmt_reset_access``      pending access is dropped or kept. Lookups,
+                                                       write-port operations and the configuration
+                                                       are not changed, and ``write_ready`` stays 1 on
+                                                       an idle write port
+first cycle after the core  ``core_reset_access``,     the key at ``H + 2`` gives its result. The
+reset                       ``core_reset``             offered entry is held off by ``write_ready`` = 0
+                                                       until the clear ends and is then taken and
+                                                       found. A register write raised inside the reset
+                                                       or at its release is answered only after it and
+                                                       takes effect once
+first cycle after the       ``mgmt_reset_access``,     the key and a write-port transfer offered in the
+management reset            ``mgmt_reset``             first core cycle after ``H + 2`` are taken and
+                                                       give correct results. A register access sampled
+                                                       at ``H + 2`` returns or writes the right value
+no transfer while the logic ``core_reset``,            keys sampled in a core reset give no result, and
+behind a port is in reset   ``core_reset_access``,     an entry offered through it is not taken.
+                            ``mgmt_reset_access``      Register requests raised in a core reset are not
+                                                       answered before it ends. A request held inside a
+                                                       management reset is never performed
+=========================== ========================== ================================================
+
+Each check of ``core_reset_access``, ``core_reset_handshake`` and
+``mgmt_reset_access`` was seen to fail once on a scratch copy of the RTL
+with a reset fault, or of the testbench with a wrong expected outcome (run
+record *Reset tests*).
 
 Known weaknesses of the testbench, found by drawing mutants with other
 seeds (``signoff run --only mutants --seed 2`` and ``--seed 3``):

@@ -136,3 +136,4 @@ Records:
 * *Gate-level simulation*
 * *Timing ECO on the routed block*
 * *Sign-off of the routed block*
+* *Reset tests*
