@@ -131,3 +131,4 @@ FORCE:
 include flow/backend.mk
 include flow/handoff.mk
 include flow/checks.mk
+include flow/filled.mk

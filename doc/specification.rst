@@ -511,9 +511,19 @@ The block's database has the reserved M6 and M7 tracks empty, but the
 chip routes its own wires there, so a wire on the track beside a reserved
 one sees a switching neighbour in the chip that the block's extraction
 does not. Timing is therefore closed twice: once on the block as routed,
-and once on a copy with a wire drawn on every reserved track, extracted
-with worst-case coupling, for setup at SS and hold at FF. The hand-off
-timing views are written from the worse of the two for each arc.
+and once on a copy with a minimum-width wire on every reserved track, in
+both modes at SS and FF. The hand-off timing views are written from the
+worse of the two for each arc.
+
+The wires of the filled copy are drawn as VSS special wiring, so the
+extraction counts the coupling of each neighbour to them as capacitance to
+ground. The chip's nets on these tracks, their drivers and their switching
+windows are not known at the block, and the sign-off timing counts every
+coupling capacitance as capacitance to ground at a factor of one, so nets
+of their own would only add undriven nets to the netlist. A wire stops
+where the layer's spacing rules require it to, at the die edge and beside
+the 0.16 um M6 and M7 straps, which need 72 nm of spacing where the
+reserved track leaves 32 nm.
 
 Throughput is one key per cycle outside the write slots. With one cycle
 in sixteen free, 15/16 x 1.0504 GHz = 984.8 M lookups/s, against the
