@@ -138,9 +138,10 @@ and test names are runs of the testbench.
        chip later routes wires on them, so the coupling on the neighbouring
        M6 and M7 tracks is optimistic.
      - medium
-     - Not built yet. A second extraction with the reserved tracks filled
-       is added, and timing is closed on both.
-     - open, a filled-track timing run
+     - A copy with a VSS wire on every reserved track is extracted and
+       timed by the sign-off command (``make filled-timing``), and timing is
+       closed on both.
+     - open, the filled-track run record misses setup at SS and hold at FF
    * - S3
      - After a core reset the write port accepted entries that the
        required clear then erased.

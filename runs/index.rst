@@ -119,6 +119,15 @@ record gives the kit deck's result.
      - 0
      - 0 (router), drc as in the sign-off record
      - see the sign-off record
+   * - filled reserved tracks
+     - 5af8e0a script, database of ac0faa1
+     - timing of a copy with the reserved tracks filled
+     - -70.3 (+1.4 empty)
+     - -1.157
+     - -0.6 (+7.3 empty)
+     - --
+     - not run on the copy
+     - --
 
 ``runs/signoff.csv`` holds the main figures of the whole sign-off run of
 record *Sign-off of the routed block*, written by ``signoff run
@@ -137,3 +146,4 @@ Records:
 * *Timing ECO on the routed block*
 * *Sign-off of the routed block*
 * *Reset tests*
+* *Filled reserved tracks*

@@ -77,6 +77,7 @@ only, rumur (Debian package `rumur`).
 | `make handoff` | GDS, LEF abstract, Liberty for each corner, netlist, SPEF and SDC into `build/handoff/` |
 | `make signoff` | everything above from a clean checkout, then `signoff run` on the whole block, the hand-off views and `make checks` |
 | `make checks` | the project's own scripts on the routed block, each with its fault cases: SLVT share, manufacturability rules, clock skew and insertion delay, scan shift, four-state reset |
+| `make filled`, `make filled-timing` | a copy of the routed block with every reserved M6 and M7 track filled, and the sign-off command's timing on it in `build/signoff/filled/` |
 | `make check-floorplan`, `make check-place` | the placed design against the floorplan, utilization, scan and constraint targets |
 | `make xcheck`, `make spare-stage` | the four-state reset simulation and the spare-stage regression, each with its fault copy |
 | `make scan-shift` | a four-state shift through every scan chain of the placed netlist in Icarus, and two spoiled copies |
@@ -139,7 +140,10 @@ The outline at RTL freeze is die 431.616 x 99.584 um (42,982 um2), core
   overflow there.
 - The SRAMs are clocked from 58 ps before to 17 ps after the mean
   register, not the intended 40 ps before.
-- The filled-track timing run (design review, S2) has not been built.
+- Filled reserved tracks (design review, S2): on a copy of the routed
+  block with a VSS wire on every reserved M6 and M7 track, setup at SS
+  misses by 70.3 ps and hold at FF by 0.6 ps (run record "Filled reserved
+  tracks", on the database of commit ac0faa1).
 - Flat timing across a hierarchy does not apply: the block is one flat
   level.
 - Figures for paths and power through the SRAMs are estimates, because
