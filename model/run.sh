@@ -6,7 +6,7 @@ set -u
 model_dir=$(cd "$(dirname "$0")" && pwd)
 work=$model_dir/../build/model
 time_limit=300
-threads=2
+threads=${MODEL_THREADS:-2}
 failures=0
 summary=""
 
