@@ -143,32 +143,154 @@ foreach name [dict keys $obstructed] {
 }
 set cover_layers [lmap entry [lsort -integer -index 0 $cover_layers] {lindex $entry 1}]
 
-# Open the reserved tracks and the pins
-# Clear one pitch around each pin, since the tool's cover runs over the edge
-# pins on M4, M5 and M9 and the chip's router can't reach them under it.
+# Returns the parts of a rectangle outside a cut, as up to four rectangles
+proc cut_out {rect cut} {
+    lassign $rect left bottom right top
+    lassign $cut cut_left cut_bottom cut_right cut_top
+    if {$cut_left >= $right || $cut_right <= $left || $cut_bottom >= $top || $cut_top <= $bottom} {
+        return [list $rect]
+    }
+    set pieces {}
+    if {$cut_bottom > $bottom} {
+        lappend pieces [list $left $bottom $right $cut_bottom]
+    }
+    if {$cut_top < $top} {
+        lappend pieces [list $left $cut_top $right $top]
+    }
+    set low [expr {max($bottom, $cut_bottom)}]
+    set high [expr {min($top, $cut_top)}]
+    if {$cut_left > $left} {
+        lappend pieces [list $left $low $cut_left $high]
+    }
+    if {$cut_right < $right} {
+        lappend pieces [list $cut_right $low $right $high]
+    }
+    return $pieces
+}
+
+# Clear one pitch around each pin
+# The tool's cover runs over the edge pins on M4, M5 and M9, and the chip's
+# router can't reach them under it.
+set pin_clearings {}
+foreach name [dict keys $pin_shapes] {
+    set clearance [[$tech findLayer $name] getPitch]
+    foreach box [dict get $pin_shapes $name] {
+        lassign $box left bottom right top
+        dict lappend pin_clearings $name [list [expr {max($left - $clearance, [lindex $die 0])}] \
+            [expr {max($bottom - $clearance, [lindex $die 1])}] \
+            [expr {min($right + $clearance, [lindex $die 2])}] \
+            [expr {min($top + $clearance, [lindex $die 3])}]]
+    }
+}
+
+# Find the block's own wires in the clearings
+# The wire that leaves a pin, and wires on the neighbouring tracks, reach into
+# its clearing. They are obstructed again where they lie outside the pin
+# itself, so that the chip's router never lands beside them unseen. A via
+# counts by its outline on both of its layers.
+set clearing_bins {}
+dict for {name boxes} $pin_clearings {
+    foreach box $boxes {
+        lassign $box left bottom right top
+        for {set column [expr {$left / $dbu}]} {$column <= ($right - 1) / $dbu} {incr column} {
+            for {set row [expr {$bottom / $dbu}]} {$row <= ($top - 1) / $dbu} {incr row} {
+                dict lappend clearing_bins "$name $column $row" $box
+            }
+        }
+    }
+}
+set wire_shapes {}
+foreach net [$block getNets] {
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set iterator [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        $iterator begin $wire
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                } else {
+                    set layers [list [[$shape getTechLayer] getName]]
+                }
+                lappend boxes [list $layers [$shape getBox]]
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            } else {
+                set layers [list [[$box getTechLayer] getName]]
+            }
+            lappend boxes [list $layers $box]
+        }
+    }
+    foreach entry $boxes {
+        lassign $entry layers box
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        foreach name $layers {
+            if {![dict exists $pin_clearings $name]} {
+                continue
+            }
+            set near {}
+            for {set column [expr {[$box xMin] / $dbu}]} {$column <= ([$box xMax] - 1) / $dbu} {incr column} {
+                for {set row [expr {[$box yMin] / $dbu}]} {$row <= ([$box yMax] - 1) / $dbu} {incr row} {
+                    if {[dict exists $clearing_bins "$name $column $row"]} {
+                        lappend near {*}[dict get $clearing_bins "$name $column $row"]
+                    }
+                }
+            }
+            foreach clearing [lsort -unique $near] {
+                lassign $clearing left bottom right top
+                set inside [list [expr {max([lindex $rect 0], $left)}] [expr {max([lindex $rect 1], $bottom)}] \
+                    [expr {min([lindex $rect 2], $right)}] [expr {min([lindex $rect 3], $top)}]]
+                if {[lindex $inside 0] < [lindex $inside 2] && [lindex $inside 1] < [lindex $inside 3]} {
+                    dict lappend wire_shapes $name $inside
+                }
+            }
+        }
+    }
+}
+
+# Cover every layer around the reserved tracks and the clearings
 set obstruction_lines [list "  OBS" {*}$kept_obstructions]
 foreach name $cover_layers {
-    set layer [$tech findLayer $name]
     set holes {}
     if {$name in $rules::reserved_layers} {
         foreach centre [rules::reserved_track_dbu $name] {
             lappend holes [rules::reserved_band $name $centre]
         }
     }
-    set clearance [$layer getPitch]
-    set pin_count 0
-    if {[dict exists $pin_shapes $name]} {
-        foreach box [dict get $pin_shapes $name] {
-            lassign $box left bottom right top
-            lappend holes [list [expr {max($left - $clearance, [lindex $die 0])}] \
-                [expr {max($bottom - $clearance, [lindex $die 1])}] \
-                [expr {min($right + $clearance, [lindex $die 2])}] \
-                [expr {min($top + $clearance, [lindex $die 3])}]]
-            incr pin_count
+    set clearings [expr {[dict exists $pin_clearings $name] ? [dict get $pin_clearings $name] : {}}]
+    set rects [cover_around $die [concat $holes $clearings]]
+
+    # Put the wires in the clearings back under cover, leaving the pins bare
+    set covered_wires {}
+    if {[dict exists $wire_shapes $name]} {
+        foreach rect [lsort -unique [dict get $wire_shapes $name]] {
+            set pieces [list $rect]
+            foreach pin [dict get $pin_shapes $name] {
+                set pieces [concat {*}[lmap piece $pieces {cut_out $piece $pin}]]
+            }
+            lappend covered_wires {*}$pieces
         }
     }
-    set rects [cover_around $die $holes]
-    puts "Abstract: $name covered by [llength $rects] rectangles around $pin_count pin shapes and [expr {[llength $holes] - $pin_count}] reserved tracks"
+    set covered_wires [lsort -unique $covered_wires]
+    lappend rects {*}$covered_wires
+    puts "Abstract: $name covered by [llength $rects] rectangles around [llength $clearings] pin shapes and [llength $holes] reserved tracks, [llength $covered_wires] of them over wires beside the pins"
     lappend obstruction_lines "    LAYER $name ;"
     foreach rect $rects {
         lappend obstruction_lines "     RECT  [join [lmap value $rect {microns $value}]] ;"

@@ -40,6 +40,12 @@ read_sdc $repository/constraints/func.sdc
 rename ::set_driving_cell {}
 rename ::handoff_set_driving_cell ::set_driving_cell
 
+# Take the loads off the outputs before the wires are annotated
+# A load that is on the ports when the parasitics are read stays in the delays
+# that the model is built from, and the model's load tables then add the
+# chip's load on top of it, 12 to 15 ps too late at the slow corner.
+set_load 0 [all_outputs]
+
 # Confirm that no driver reached the design
 set written_sdc $output/${design}_${corner}_model.sdc
 write_sdc -no_timestamp $written_sdc

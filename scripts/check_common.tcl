@@ -79,6 +79,51 @@ proc check::um {value} {
   return [format %.3f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
 }
 
+# Returns {kind bottom top rect} for every wire and via of a net, signal and supply
+proc check::wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire ne "NULL" && $wire ne ""} {
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set box [$shape getBox]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL" || $via eq ""} {
+            set via [$shape getVia]
+          }
+          lappend shapes [list via [[$via getBottomLayer] getName] [[$via getTopLayer] getName] $rect]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+          lappend shapes [list wire $layer $layer $rect]
+        }
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL" || $via eq ""} {
+          set via [$box getBlockVia]
+        }
+        lappend shapes [list via [[$via getBottomLayer] getName] [[$via getTopLayer] getName] $rect]
+      } else {
+        set layer [[$box getTechLayer] getName]
+        lappend shapes [list wire $layer $layer $rect]
+      }
+    }
+  }
+  return $shapes
+}
+
 proc check::is_buffer {master} {
   return [regexp {^(BUF|INV|HB[0-9]|CKINV|CLKBUF)} [$master getName]]
 }

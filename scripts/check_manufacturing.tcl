@@ -6,51 +6,6 @@
 
 source [file dirname [info script]]/check_common.tcl
 
-# Return the boxes and layer names of every shape of a routed net
-proc check::wire_shapes {net} {
-  set shapes {}
-  set wire [$net getWire]
-  if {$wire ne "NULL" && $wire ne ""} {
-    set iterator [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $iterator begin $wire
-    while {[$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        set box [$shape getBox]
-        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL" || $via eq ""} {
-            set via [$shape getVia]
-          }
-          lappend shapes [list via [[$via getBottomLayer] getName] [[$via getTopLayer] getName] $rect]
-        } else {
-          set layer [[$shape getTechLayer] getName]
-          lappend shapes [list wire $layer $layer $rect]
-        }
-      }
-    }
-  }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL" || $via eq ""} {
-          set via [$box getBlockVia]
-        }
-        lappend shapes [list via [[$via getBottomLayer] getName] [[$via getTopLayer] getName] $rect]
-      } else {
-        set layer [[$box getTechLayer] getName]
-        lappend shapes [list wire $layer $layer $rect]
-      }
-    }
-  }
-  return $shapes
-}
-
 check::run "check_manufacturing" {
   set block [check::open_database [check::environment CHECK_ODB build/eco/final.odb]]
   set tech [ord::get_db_tech]
