@@ -7,34 +7,41 @@ you place this block 384 times. Each copy sits between the stage's match
 crossbar on the north and its action engine on the south, takes one key
 per core cycle and returns its result seven cycles later.
 
-The block is routed and the hand-off views below are built from it, but
-it is not signed off yet. The open items are listed in the README and in
-``signoff/pending``. Power figures through the SRAMs are estimates, since
-the SRAM carries no power data and has a typical timing view only.
+The block is routed and its hand-off views are built, but it is not signed
+off. The open items are listed at the end of this document and in
+``signoff/pending``. Figures that change with each build of the routed
+block are collected in the section "Figures of the current build", each
+with the run that made it.
+
+Outline and grid
+----------------
+
+The die is 431.616 x 99.584 um with its origin at (0, 0). The core,
+427.248 x 95.04 um, is derived in *Kosciusko-EMT specification*, section
+"Floorplan". Both sides of the die are multiples of 0.256 um, which is four
+M6 or M7 tracks.
+
+Every fourth M6 and M7 track, counted from the die origin, is reserved for
+your routes across the stage. With the kit's track offset of 0.016 um and
+pitch of 0.064 um these are the tracks at 0.208 um + k x 0.256 um, in y on
+M6 (389 tracks) and in x on M7 (1,686 tracks). Each is open in the LEF
+abstract at the layer's wire width of 0.032 um over the whole length of the
+block, and the block has no wire, via or pin on it.
 
 Placement
 ---------
 
-The core is 427.248 x 95.04 um, a strip 4.5 times as wide as it is high,
-derived in *Kosciusko-EMT specification*, section "Floorplan". The die,
-431.616 x 99.584 um, is the core with its margin rounded up to a multiple
-of 0.256 um (four M6 or M7 tracks) in each direction.
-
-Every fourth M6 and M7 track, counted from the die origin, is reserved for
-your routes across the stage. With the kit's track offset of 0.016 um and
-pitch of 0.064 um these are the tracks at 0.208 um + k x 0.256 um (y for
-M6, x for M7). The LEF abstract leaves exactly these tracks open and
-obstructs M1 to M7 everywhere else over the block.
-
-To keep the reserved tracks of every copy on your own reserved grid:
+A copy keeps its reserved tracks on your grid when these rules hold:
 
 * Place each copy in R0 with its origin on a multiple of 0.256 um, counted
-  from a chip origin whose M6 and M7 tracks use the same offset.
-* A mirrored copy (MX, MY or R180) lands its tracks half a pitch off your
-  grid when its origin is on that multiple. If you need one, move its
-  origin by 0.160 um from the 0.256 um grid in each mirrored direction.
-* Copies in R0 on the grid line up whether they abut or leave a channel
-  between them, because the die size is itself a multiple of 0.256 um.
+  from a chip origin whose M6 and M7 tracks use the same offset and pitch.
+* A mirrored copy (MX, MY or R180) with its origin on that multiple lands
+  its tracks half a pitch off your grid. Move its origin by 0.160 um from
+  the 0.256 um grid in each mirrored direction (y for MX, x for MY, both
+  for R180).
+* Copies placed by these rules line up whether they abut or leave a
+  channel between them, because the die size is itself a multiple of
+  0.256 um.
 
 Only the east edge carries no pins. A neighbour may abut it, but the west
 edge needs a routing channel for the write, register, scan, reset and
@@ -44,141 +51,101 @@ one.
 Pins
 ----
 
-======= ===== ================================================================
-edge    pins  signals
-======= ===== ================================================================
-north   430   ``key_data`` and ``key_tag`` spread over the width, ``key_valid``
-              and ``core_clk`` at the middle
-south   29    ``result_*``, under the middle of the strip
-west    230   write port (135), register port (75), scan (17), ``mgmt_clk``,
-              ``core_rst_n``, ``mgmt_rst_n``
-east    0
-======= ===== ================================================================
+Signal pins sit on the die edge and are 0.024 um wide. They are on M5 at
+the north edge (0.192 um deep) and the south edge (0.084 um deep), and on
+M4 at the west edge (0.084 um deep). The table is printed by ``make
+integration-figures`` (see "Figures of the current build").
 
-Supplies connect on the block's M9 straps. Signals use M1 to M7, and M8
-and M9 carry only power.
+===== ===================== ===== ====== ======================= ==========
+edge  pins                  count layer  span (um)               closest
+===== ===================== ===== ====== ======================= ==========
+north ``key_data``          416   M5     x 2.652 to 428.892      0.960 um
+north ``key_tag``           12    M5     x 210.300 to 222.252    0.960 um
+north ``key_valid``         1     M5     x 209.340
+north ``core_clk``          1     M5     x 216.300
+south ``result_tag``        12    M5     x 207.756 to 212.844    0.096 um
+south ``result_valid``      1     M5     x 212.748
+south ``result_way``        3     M5     x 213.036 to 213.324    0.096 um
+south ``result_action``     12    M5     x 213.228 to 215.340    0.096 um
+south ``result_hit``        1     M5     x 150.156
+west  ``write_*``           135   M4     y 82.092 to 97.452      0.096 um
+west  ``reg_*``             75    M4     y 74.988 to 97.548      0.096 um
+west  ``scan_in``           8     M4     y 13.836 to 85.260      0.384 um
+west  ``scan_out``          8     M4     y 10.092 to 37.452      0.288 um
+west  ``scan_enable``       1     M4     y 82.764
+west  ``mgmt_clk``          1     M4     y 81.708
+west  ``core_rst_n``        1     M4     y 57.036
+west  ``mgmt_rst_n``        1     M4     y 77.004
+east  none
+===== ===================== ===== ====== ======================= ==========
 
-Clocks and resets
------------------
+The write and register ports share the top 23 um of the west edge, so
+their pins interleave there.
 
-=============== ==================================================================
-signal          requirement
-=============== ==================================================================
-``core_clk``    952 ps (1.05 GHz), from a pin, not divided. The block's insertion
-                delay is at most 350 ps at the slow corner, and you balance your
-                tree against it.
-``mgmt_clk``    4.0 ns (250 MHz), asynchronous to ``core_clk``. No phase
-                relation is assumed.
-``core_rst_n``  active low, may be asserted and released at any time. Hold it low
-                for at least four ``core_clk`` cycles.
-``mgmt_rst_n``  active low, may be asserted and released at any time. Hold it low
-                for at least four ``mgmt_clk`` cycles (16 ns).
-``scan_enable`` 0 in functional operation
-=============== ==================================================================
+Supplies
+--------
 
-Both resets are synchronized inside, on assertion as well as release, so
-each clock must run while its reset is low. Either reset can be applied
-alone while the other domain runs. A core reset empties the pipeline and
-the configuration and requires a table clear before lookups resume. A
-management reset affects only the register port. The details are in
-*Kosciusko-EMT interface*, sections "Clocks and resets" and "Register
-port".
+``VDD`` and ``VSS`` are the block's M9 straps, 20 of each, 1.6 um wide and
+running in y from 2.151 to 97.209 um. Straps of one net are 21.504 um
+apart, the first ``VSS`` strap starting at x = 5.36 um and the first
+``VDD`` strap at x = 16.112 um. Connect your grid to every strap. Signals use M1 to M7,
+and M8 and M9 carry only power.
 
-In scan shift both clocks run at 100 MHz.
+The block's limit is a static drop of 3% of the supply on each rail
+(21 mV at 0.7 V), measured from its M9 pins with the workload's activity
+and 3.5 mW for each SRAM. The drops of the levels add, so what the block
+uses comes out of the chip's own 3%. The block's drop is given under
+"Figures of the current build", and the rest of the 3% is the share left
+for your grid from the bumps to the M9 straps.
 
-Timing at the ports
+Clocks
+------
+
+=============== ================================================================
+clock           requirement
+=============== ================================================================
+``core_clk``    952 ps (1.05 GHz), from a pin, not divided
+``mgmt_clk``    4.0 ns (250 MHz), asynchronous to ``core_clk``, with no phase
+                relation assumed
+scan shift      both clocks at 100 MHz
+=============== ================================================================
+
+The block's own trees run from the pins. Balance your tree against the
+insertion delay of the block at each corner, which the timing models
+carry as ``max_clock_tree_path`` and ``min_clock_tree_path`` and which
+is listed under "Figures of the current build". The SRAM clock pins
+arrive earlier than the registers on purpose, which eases their hold and
+the read stage. The specification's targets at the slow corner are 80 ps
+of skew and 350 ps of insertion delay.
+
+Resets and bring-up
 -------------------
 
-Port budgets count from the mean arrival of the clock at the block's port
-registers. Inputs are assumed driven by ``BUFx4_ASAP7_75t_R`` and outputs
-loaded with 5 fF. Corner: SS, 0.63 V, 100 C, with hold also at FF.
+Both resets are active low and may be asserted and released at any time.
+Each passes a two-stage synchronizer in its own domain, on assertion as
+well as release, so its clock must run while it is low. Hold
+``core_rst_n`` low for at least four ``core_clk`` cycles and
+``mgmt_rst_n`` for at least four ``mgmt_clk`` cycles (16 ns). Either reset
+can be applied alone while the other domain runs.
 
-=================== ======= ================= ==================================
-ports               clock   outside the block inside the block
-=================== ======= ================= ==================================
-``key_*``           core    380 ps input      543 ps to the capture registers
-``result_*``        core    430 ps output     493 ps from the result registers
-``write_*``         core    520 ps both ways  403 ps
-``reg_*``           mgmt    2.0 ns both ways  1.88 ns
-``scan_*``, shift   both    40% of 10 ns      60% of 10 ns
-=================== ======= ================= ==================================
+============== =================================================================
+reset          effect
+============== =================================================================
+``core_rst_n`` The pipeline, the staged entry and every register and counter
+               return to their reset values. ``result_valid`` and
+               ``write_ready`` are 0, and ``STATUS.clear_required`` is 1, so a
+               table clear must run before lookups resume. The SRAMs keep their
+               words. A register request waits and is performed after the core
+               leaves reset.
+``mgmt_rst_n`` The register port returns to idle with ``reg_ack`` at 0. An
+               access that the core has not performed yet is dropped, and one
+               that it has keeps its effect. Lookups, writes and the
+               configuration are not affected.
+============== =================================================================
 
-The uncertainty is 29 ps for setup and 8 ps for hold on ``core_clk``, and
-120 ps and 8 ps on ``mgmt_clk``. The register port crosses into the core
-domain inside the block, so no path between the two clocks leaves it.
-
-The block's parasitics are extracted with the reserved tracks empty. Your
-wires on those tracks add coupling to the block's M6 and M7 nets, which
-the block's timing does not include yet. A second extraction with the
-reserved tracks filled is planned, and timing will be closed on both.
-
-Power and IR drop
------------------
-
-The block's limit is a static drop of 3% of the supply on each rail,
-measured from its M9 supply pins. Your grid's drop from the bumps to those
-pins adds to it, so the chip's own share must be budgeted on top of the
-block's 3%. The power figure for the drop analysis is the workload's
-activity plus 3.5 mW per SRAM macro, an estimate because the macros carry
-no power data. The eight macros alone are 28 mW per copy. The block's
-total comes from the power run on the routed netlist, which has not been
-made.
-
-Scan
-----
-
-================ ============ ===================================================
-chains           clock        notes
-================ ============ ===================================================
-0 to 6           ``core_clk`` core domain, stitched by location
-7                ``mgmt_clk`` management domain, short
-================ ============ ===================================================
-
-Every scan cell has only an inverting output, so a chain of odd length
-inverts the data that you shift through it. No chain inside the block
-crosses a clock domain, so there are no lockup latches. Add one wherever
-you join chains of different clocks. Chain lengths come from the
-scan-inserted netlist. ``scan_enable`` also holds the SRAMs' enables off,
-so the table keeps its contents through a shift.
-
-Hand-off views
---------------
-
-``make handoff`` writes the views into ``build/handoff/`` from the final
-routed database, and checks the abstract against it.
-
-================= ==========================================================
-view              contents
-================= ==========================================================
-GDS               full layout with the kit's cells merged; the SRAMs stay
-                  black boxes, since the kit ships no layout for them
-LEF abstract      pins, M9 supply straps as pins, obstruction of M1 to M8
-                  with the reserved M6 and M7 tracks open at full width and
-                  one pitch cleared around each pin, M9 obstructed except
-                  at its pins
-Liberty           one file per corner (SS, TT, FF), each written in a session
-                  with only that corner loaded and from extracted wires,
-                  without a driving cell on the ports. The SRAM has a
-                  typical view only, derated by 10% at every corner, so
-                  arcs through it are estimates
-netlist           Verilog after scan insertion, repair and the ECO, without
-                  fill and tap cells
-SPEF              one file for every corner, since the kit has one set of
-                  extraction rules, with the reserved tracks empty
-SDC               ``func`` and ``shift``, written back out from the block's
-                  own constraints with the port budgets resolved against
-                  the mean register clock arrival
-================= ==========================================================
-
-The written SDC keeps every exception but not its reason. The reasons are
-in ``constraints/func.sdc`` and ``constraints/shift.sdc``.
-
-Software bring-up
------------------
-
-Registers and their rules are in *Kosciusko-EMT interface*, section
-"Registers". After power-up or any core reset, software brings the block
-up in this order:
+After power-up or any core reset, software brings the block up in this
+order. Registers and their rules are in *Kosciusko-EMT interface*, section
+"Registers".
 
 1. Write ``CONTROL.enable`` = 0.
 2. Write ``MODE.chain``.
@@ -192,9 +159,196 @@ up in this order:
 6. Write ``CONTROL.enable`` = 1.
 
 Read ``FLAGS`` after steps 3, 4 and 6. A set bit there means that a write
-was ignored, and you clear it by writing 1 to it. To change the mode or
-the seeds later, start again at step 1. Entries can be installed, updated
-and deleted at any time while enabled.
+was ignored, and you clear it by writing 1 to it. To change the mode or the
+seeds later, start again at step 1. Entries can be installed, updated and
+deleted at any time while enabled. ``LOOKUP_COUNT`` wraps at 2^32, every
+4.36 s at the full rate of 984.8 M lookups/s, so read it at least that
+often.
 
-A counter wraps at 2^32. At the full rate of 984.8 M lookups/s
-``LOOKUP_COUNT`` wraps every 4.36 s, so read it at least once in that time.
+Timing at the ports
+-------------------
+
+The block was closed to these budgets at SS, 0.63 V, 100 C with 5% OCV,
+with hold also at FF. They count from the mean arrival of the clock at the
+block's port registers. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and
+outputs loaded with 5 fF.
+
+=================== ======= ================= ==================================
+ports               clock   outside the block inside the block
+=================== ======= ================= ==================================
+``key_*``           core    380 ps input      543 ps to the capture registers
+``result_*``        core    430 ps output     493 ps from the result registers
+``write_*``         core    520 ps both ways  403 ps
+``reg_*``           mgmt    2.0 ns both ways  1.88 ns
+``scan_*``, shift   both    40% of 10 ns      60% of 10 ns
+=================== ======= ================= ==================================
+
+The uncertainty is 29 ps for setup and 8 ps for hold on ``core_clk``, and
+120 ps and 8 ps on ``mgmt_clk``. The register port crosses into the core
+domain inside the block, so no path between the two clocks leaves it, and
+no path runs from an input to an output without a register.
+
+The Liberty models, one for each corner, are written from the block's
+extracted wires with only that corner's cell views loaded. Each contains:
+
+* a setup and a hold constraint from every input to its clock, as one
+  value at a sharp input edge, since the models have no driving cell;
+* a clock-to-output delay and slew for every output, as tables over your
+  load;
+* the clock insertion of each clock (``max_clock_tree_path`` and
+  ``min_clock_tree_path``) and the capacitance of every pin.
+
+The models carry no OCV derate and no clock uncertainty, so apply your own
+as for any cell. This includes the SRAM's extra 10%, which the block's
+constraints add because the SRAM has a typical view only. ``make
+check-timing-model`` holds each model to the block's own timing on the same
+netlist and parasitics, to within 1% or 0.5 ps on setup and 1% or 3 ps on
+outputs. The output tables came out 0.8 to 2.3 ps earlier than the block at
+5 fF in that check at commit 01360aa, because they leave out the port
+wire's own capacitance.
+
+The hand-off SDC for ``func`` and ``shift`` is the block's own constraints
+written back out, with each budget's reference set to the port register
+whose clock arrival is nearest the mean. It keeps every exception but not
+its reason, which is in ``constraints/func.sdc`` and
+``constraints/shift.sdc``.
+
+Scan
+----
+
+The block has eight scan chains. Chains 0 to 6 hold the core domain's
+flip-flops on ``core_clk`` and chain 7 the management domain's on
+``mgmt_clk``. Every scan cell (``SDFHx1``) has only an inverting output,
+so a chain of odd length inverts the data that you shift through it. No
+chain crosses a clock domain, so the block has no lockup latches. Add one
+wherever you join chains of different clocks.
+
+===== ============ =========== ============
+chain clock        flip-flops  inverting
+===== ============ =========== ============
+0     ``core_clk`` 1,435       yes
+1     ``core_clk`` 1,435       yes
+2     ``core_clk`` 1,435       yes
+3     ``core_clk`` 1,434       no
+4     ``core_clk`` 1,435       yes
+5     ``core_clk`` 1,435       yes
+6     ``core_clk`` 1,435       yes
+7     ``mgmt_clk`` 79          yes
+===== ============ =========== ============
+
+Hold ``scan_enable`` at 0 in functional operation. At 1 it enables every
+clock gate and holds the chip enable and write enable of every SRAM off,
+so the table keeps its contents through a shift. Functional outputs are
+undefined during shift.
+
+LEF abstract
+------------
+
+The abstract tells your router where it may go over the block.
+
+====== ===================================================================
+layer  in the abstract
+====== ===================================================================
+M1-M3  obstructed over the whole block
+M4     obstructed except the west pins
+M5     obstructed except the north and south pins
+M6     obstructed except the 389 reserved tracks
+M7     obstructed except the 1,686 reserved tracks
+M8     obstructed over the whole block, which carries the block's own mesh
+M9     obstructed except the ``VDD`` and ``VSS`` straps, which are pins
+====== ===================================================================
+
+Around each pin the obstruction is cleared for one pitch of its layer,
+so that your router can reach the pin from the edge. The block's own
+wires inside that clearing, such as the wire that leaves the pin, stay
+obstructed. The reserved tracks are the only way across the block for
+your signals, and they are open exactly where the block has nothing, so
+you can route them without checking the block's layout.
+
+``make check-abstract`` reads the abstract against the routed database.
+It fails unless every pin matches its port in name, layer and place, every
+reserved track is open over the whole block at the grid given in "Outline
+and grid", every layer from M1 to M7 is covered elsewhere, and every shape
+of the block on M1 to M7 lies under an obstruction or a pin.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff/`` from the final
+routed database and runs the abstract and model checks, each with its
+spoiled copies.
+
+============== ==============================================================
+view           contents
+============== ==============================================================
+GDS            full layout with the kit's cells merged. The SRAMs stay black
+               boxes, since the kit ships no layout for them.
+LEF abstract   as in "LEF abstract" above
+Liberty        one model for each corner (SS, TT, FF), as in "Timing at the
+               ports"
+netlist        Verilog after scan insertion, repair and the ECO, without fill
+               and tap cells
+SPEF           one file for every corner, since the kit has one set of
+               extraction rules, with the reserved tracks empty
+SDC            ``func`` and ``shift``, as in "Timing at the ports"
+============== ==============================================================
+
+The views that you read as text (the abstract, the three models and both
+SDC files) are also committed in ``handoff/``, each under a first line
+that says it is generated. ``make handoff-refresh`` copies them there from
+``build/handoff/``, and every whole sign-off run fails unless they equal
+the views that it finds built.
+
+Figures of the current build
+----------------------------
+
+Every figure below was measured on the routed database built by the flow
+of commit ac0faa1. Update this section whenever the routed block changes.
+
+Static IR drop and port timing come from the whole sign-off run of run
+record *Sign-off of the routed block*.
+
+================================== ==================================
+figure                             value
+================================== ==================================
+static IR drop, worst rail         2.62% (18.3 mV) at 87.2 mW
+share of the 3% left to your grid  0.38% (2.7 mV)
+setup slack, func, SS / TT / FF    +1.4 / +125.6 / +184.9 ps
+hold slack, func, SS / TT / FF     +25.6 / +15.7 / +7.3 ps
+================================== ==================================
+
+Clock arrivals come from ``make integration-figures`` at commit 01360aa,
+on the parasitics that ``make handoff`` of the same commit extracted, without the OCV derate, as the models
+carry them. Insertion is the latest register, and skew is the spread over
+the 10,044 ``core_clk`` and 79 ``mgmt_clk`` registers. The SRAMs are listed
+apart.
+
+======= ============================ ============ ===========================
+corner  ``core_clk`` insertion, skew SRAM clocks  ``mgmt_clk`` insertion, skew
+======= ============================ ============ ===========================
+SS      323.0 ps, 71.9 ps            215.8-289.8  55.9 ps, 5.2 ps
+TT      252.2 ps, 61.0 ps            164.4-216.2  43.6 ps, 4.7 ps
+FF      212.1 ps, 55.6 ps            134.8-174.2  36.8 ps, 4.7 ps
+======= ============================ ============ ===========================
+
+With the 5% derate and the driving cell of the constraints, ``make
+check-clock`` gives 345.3 ps of insertion and 75.5 ps of skew at SS.
+
+The pin map comes from the same ``make integration-figures`` run, and the
+chain lengths from ``make scan-shift-routed``.
+
+Open items
+----------
+
+* The block is not signed off. The slew of 22 data pins exceeds 320 ps at
+  SS.
+* The models and the SPEF come from the block with the reserved tracks
+  empty. Your wires on those tracks add coupling to the block's M6 and M7
+  nets, which the models do not include until the filled-track timing run
+  is closed.
+* Hold constraints and setup constraints are single values at a sharp
+  input edge. A slow edge from your driver is not in them.
+* Arcs through the SRAM rest on its typical view, so they are estimates at
+  every corner.
+* The IR drop leaves little of the 3% for your grid, and the SRAM power in
+  it is an estimate, since the macros carry no power data.
