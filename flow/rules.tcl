@@ -9,6 +9,7 @@
 namespace eval ::rules {
   variable reserved_layers {M6 M7}
   variable clock_layer_range {M6 M7}
+  variable pin_access_um 1.0
   variable min_pins 5
 
   # Count tracks 0, 1, 2, ... from the die origin and keep every fourth

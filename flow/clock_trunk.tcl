@@ -1,0 +1,302 @@
+# Clock trunk routing
+#
+# The detailed router shares the lower layers between every net, so a trunk
+# routed together with the logic takes M2 to M5 detours around crowded pins.
+# The trunk is therefore routed first and alone, then held as special wiring
+# while the other nets are routed around it, and given back its own wires at
+# the end.
+
+namespace eval ::trunk {
+  variable held {}
+}
+
+# Return the nets from each clock port down to the last buffer level
+proc ::trunk::nets {block ports} {
+  set trunk {}
+  set seen {}
+  set pending {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || $bterm eq ""} {
+      error "trunk: clock port $port is not in the design"
+    }
+    lappend pending [$bterm getNet]
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    set feeds_buffer 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      set is_buffer [regexp {^(BUF|INV|HB[0-9])} $name]
+      if {$is_buffer} {
+        set feeds_buffer 1
+      }
+      if {$is_buffer || [string match ICG* $name]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    if {$feeds_buffer} {
+      lappend trunk $net
+    }
+  }
+  return $trunk
+}
+
+# Return a net's guides in a form that outlives them
+proc ::trunk::save_guides {net} {
+  set saved {}
+  foreach guide [$net getGuides] {
+    lappend saved [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+      [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  return $saved
+}
+
+# The block lists guides newest first, and the router reads them in that
+# order, so they are made again from the last to the first.
+proc ::trunk::restore_guides {net saved} {
+  foreach guide [lreverse $saved] {
+    lassign $guide layer via_layer box congested jumper connected
+    set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $copy setIsJumper $jumper
+    $copy setIsConnectedToTerm $connected
+  }
+}
+
+# Forget the pin access points that an earlier routing run stored
+# A second run in which some nets are special crashed while it wrote its
+# access points over the stored ones (signal 11 in dbITerm::setAccessPoint).
+# Without stored points the router works them out afresh.
+proc ::trunk::clear_access_points {block} {
+  set indices {}
+  foreach inst [$block getInsts] {
+    dict set indices [$inst getMaster] [$inst getPinAccessIdx] 1
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  dict for {master used} $indices {
+    foreach index [dict keys $used] {
+      $master clearPinAccess $index
+    }
+  }
+}
+
+# Route only the given nets
+# Every other signal net is marked special for the run, which the router
+# leaves alone. Special nets lose their guides meanwhile, since the router
+# rejects a guide on a special net.
+proc ::trunk::route_alone {block nets args} {
+  set wanted {}
+  foreach net $nets {
+    dict set wanted $net 1
+  }
+  set parked {}
+  set guides 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $wanted $net] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set saved [trunk::save_guides $net]
+    incr guides [llength $saved]
+    $net clearGuides
+    $net setSpecial
+    lappend parked [list $net $saved]
+  }
+  puts "trunk: routing [llength $nets] trunk nets alone, [llength $parked] nets with $guides guides set aside"
+  set failed [catch {detailed_route {*}$args} message]
+  foreach entry $parked {
+    lassign $entry net saved
+    $net clearSpecial
+    trunk::restore_guides $net $saved
+  }
+  if {$failed} {
+    error $message
+  }
+}
+
+# Block the layers below the trunk outside pin-access windows
+# Left free, the router makes track changes on M5 and detours on M2 to M4 as
+# readily as on M6 and M7, and joins nearby trunk pins on M2 or M3. While the
+# trunk is routed alone, every layer below M6 is therefore obstructed except
+# in a window around each trunk pin. The obstructions are cut in bands of half
+# a row, and a window is open in a band only where it covers all of it, so no
+# window grows. Returns the obstructions made.
+proc ::trunk::block_lower_layers {block nets layers access} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($access * $dbu)}]
+  set windows {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+  }
+  set windows [lsort -integer -index 1 $windows]
+  set die [$block getDieArea]
+  set step [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / 2}]
+  set tech_layers [lmap name $layers {[ord::get_db_tech] findLayer $name}]
+  set made {}
+  set active {}
+  set next 0
+  for {set low [$die yMin]} {$low < [$die yMax]} {incr low $step} {
+    set high [expr {min($low + $step, [$die yMax])}]
+    while {$next < [llength $windows] && [lindex $windows $next 1] <= $low} {
+      lappend active [lindex $windows $next]
+      incr next
+    }
+    set active [lmap window $active {expr {[lindex $window 3] >= $high ? $window : [continue]}}]
+    set spans [lsort -integer -index 0 [lmap window $active {expr {[lindex $window 3] >= $high ? [list [lindex $window 0] [lindex $window 2]] : [continue]}}]]
+    set cursor [$die xMin]
+    foreach span [concat $spans [list [list [$die xMax] [$die xMax]]]] {
+      lassign $span left right
+      if {$left > $cursor} {
+        foreach layer $tech_layers {
+          lappend made [odb::dbObstruction_create $block $layer $cursor $low $left $high]
+        }
+      }
+      set cursor [expr {max($cursor, $right)}]
+    }
+  }
+  puts "trunk: [llength $made] obstructions on $layers outside [llength $windows] pin-access windows"
+  return $made
+}
+
+proc ::trunk::unblock {obstructions} {
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
+# Return the trunk nets with a wire or via below M6 beyond the pin-access
+# distance of every pin of the net
+proc ::trunk::stray_nets {block nets lowest access} {
+  set reach [expr {round($access * [$block getDbUnitsPerMicron])}]
+  set level [[[ord::get_db_tech] findLayer $lowest] getRoutingLevel]
+  set stray {}
+  foreach net $nets {
+    set windows {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} {
+      continue
+    }
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $iterator begin $wire
+    set outside 0
+    while {!$outside && [$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set layer [expr {[$shape isVia] ? [[$shape getTechVia] getBottomLayer] : [$shape getTechLayer]}]
+        if {[$layer getRoutingLevel] >= $level} {
+          continue
+        }
+        set box [$shape getBox]
+        set inside 0
+        foreach window $windows {
+          lassign $window left bottom right top
+          if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMin] >= $bottom && [$box yMax] <= $top} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          set outside 1
+          break
+        }
+      }
+    }
+    if {$outside} {
+      lappend stray $net
+    }
+  }
+  return $stray
+}
+
+# Hold routed nets as special wiring
+# The router then treats their shapes as fixed and routes nothing of theirs.
+# Their own wires are detached, since the router rewrites the wires of every
+# net in the block, and attached again by trunk::release.
+proc ::trunk::hold {block nets} {
+  variable held
+  set shapes 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} {
+      error "trunk: [$net getName] has no wires to hold"
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set box [$shape getBox]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL" || $via eq ""} {
+            set via [$shape getVia]
+          }
+          set outline [$via getBBox]
+          odb::dbSBox_create $swire $via [expr {[$box xMin] - [$outline xMin]}] \
+            [expr {[$box yMin] - [$outline yMin]}] STRIPE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] \
+            [$box xMax] [$box yMax] STRIPE
+        }
+        incr shapes
+      }
+    }
+    $wire detach
+    set guides [trunk::save_guides $net]
+    $net clearGuides
+    $net setSpecial
+    lappend held [list $net $wire $guides]
+  }
+  puts "trunk: holding [llength $nets] nets as $shapes special shapes"
+}
+
+# Give held nets their own wires back
+proc ::trunk::release {} {
+  variable held
+  foreach entry $held {
+    lassign $entry net wire guides
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
+      error "trunk: [$net getName] was routed while held"
+    }
+    $wire attach $net
+    trunk::restore_guides $net $guides
+  }
+  puts "trunk: released [llength $held] nets"
+  set held {}
+}
