@@ -47,8 +47,10 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
     -resistance_aware
 
 # Repair on global-route parasitics
+# Slew and capacitance keep a tenth in hand for the detours that detailed
+# routing adds.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -max_utilization 70
 
