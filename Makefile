@@ -95,13 +95,18 @@ check-floorplan-fault: $(PLACE_DB)
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
-# Full run from a clean checkout: layout, hand-off views, the sign-off
-# command, then the project's own scripts. Each part runs even when an
-# earlier one fails, and the target fails if any did.
+# Full run from a clean checkout: layout, the flow's own closing timing, the
+# sign-off command, hand-off views, sign-off timing with the reserved tracks
+# filled, then the project's own scripts. Each part
+# runs even when an earlier one fails, and the target fails if any did. Give
+# SIGNOFF_FLAGS=--record to add the run to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(GDS_FILE)
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory closing-timing sram-clock-report || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory filled-timing || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	echo "signoff: own scripts and hand-off done, exit $$status"; \
 	exit $$status

@@ -7,6 +7,7 @@ ROUTE_DEF := $(BUILD_DIR)/route/final.def
 FINAL_DB := $(BUILD_DIR)/eco/final.odb
 FINAL_DEF := $(BUILD_DIR)/eco/final.def
 FINAL_SPEF := $(BUILD_DIR)/eco/final.spef
+FINAL_FILLED_SPEF := $(BUILD_DIR)/eco/final_filled.spef
 GDS_FILE := $(BUILD_DIR)/gds/$(DESIGN).gds
 KLAYOUT ?= klayout
 
@@ -24,7 +25,7 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef
 STREAM_GDS := $(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-.PHONY: clock global-route route eco gds picture clock-report clock-report-fault clean-backend
+.PHONY: clock global-route route eco gds picture clock-picture closing-timing clock-report clock-report-fault clean-backend
 
 clock: $(CLOCK_DB)
 global-route: $(GLOBAL_ROUTE_DB)
@@ -45,14 +46,14 @@ $(GLOBAL_ROUTE_DB): $(BUILD_DIR)/stamps/global_route
 	$(call timed,$(OPENROAD_ROUTE) flow/global_route.tcl,global_route)
 
 $(BUILD_DIR)/stamps/route: $(GLOBAL_ROUTE_DB) FORCE
-	$(call stamp,$(GLOBAL_ROUTE_DB) flow/setup.tcl flow/route.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(ROUTE_THREADS))
+	$(call stamp,$(GLOBAL_ROUTE_DB) flow/setup.tcl flow/route.tcl flow/clock_trunk.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(ROUTE_THREADS))
 
 $(ROUTE_DB) $(ROUTE_DEF) &: $(BUILD_DIR)/stamps/route
 	$(call timed,timeout $(ROUTE_TIME_LIMIT) $(OPENROAD_ROUTE) flow/route.tcl,route)
 
 # Repair the last timing misses on extracted wires
 $(BUILD_DIR)/stamps/eco: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/setup.tcl flow/eco.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(ROUTE_THREADS))
+	$(call stamp,$(ROUTE_DB) flow/setup.tcl flow/eco.tcl flow/clock_trunk.tcl flow/reserved_fill.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(ROUTE_THREADS))
 
 $(FINAL_DB) $(FINAL_DEF) &: $(BUILD_DIR)/stamps/eco
 	$(call timed,timeout $(ROUTE_TIME_LIMIT) $(OPENROAD_ROUTE) flow/eco.tcl,eco)
@@ -64,6 +65,36 @@ $(GDS_FILE): $(BUILD_DIR)/stamps/gds
 	$(call timed,$(KLAYOUT) -zz -r flow/gds.py -rd design=$(DESIGN) -rd def_file=$(FINAL_DEF) \
 		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(STREAM_LEFS)" \
 		-rd gds_files="$(STREAM_GDS)" -rd empty_cells='fakeram.*' -rd out_file=$@,gds)
+
+# Draw the clock nets alone, trunk and leaves apart; doc/images/clock.png is a
+# copy of this picture
+clock-picture: $(FINAL_DB)
+	@mkdir -p $(BUILD_DIR)/gds
+	CLOCK_DB=$(FINAL_DB) CLOCK_SHAPES=$(BUILD_DIR)/gds/clock_shapes.txt $(OPENROAD) -exit -no_init flow/clock_shapes.tcl
+	$(KLAYOUT) -zz -r flow/clock_picture.py -rd shapes=$(BUILD_DIR)/gds/clock_shapes.txt -rd png=$(BUILD_DIR)/gds/clock.png
+
+# Time the repaired block one corner and mode at a time, as sign-off does,
+# with the reserved tracks empty and filled
+TIMING_CORNERS := slow typical fast
+TIMING_MODES := func shift
+TIMING_DIR := $(BUILD_DIR)/eco/timing
+TIMING_CASES := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(mode)_$(corner)))
+TIMING_SUMMARIES := $(foreach case,$(TIMING_CASES),$(TIMING_DIR)/empty_$(case)_summary.txt $(TIMING_DIR)/filled_$(case)_summary.txt)
+TIMING_RUN = TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) TIMING_OUTPUT=$(@D) \
+	TIMING_DB=$(FINAL_DB) $(OPENROAD) -exit -no_init -threads 1 flow/closing_timing.tcl
+
+closing-timing: $(TIMING_SUMMARIES)
+	@cat $^
+
+$(TIMING_DIR)/empty_%_summary.txt: $(FINAL_DB) flow/closing_timing.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	@TIMING_TAG=empty TIMING_SPEF=$(FINAL_SPEF) $(TIMING_RUN) > $(@D)/empty_$*.log 2>&1 || \
+		{ tail -5 $(@D)/empty_$*.log; exit 1; }
+
+$(TIMING_DIR)/filled_%_summary.txt: $(FINAL_DB) flow/closing_timing.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	@TIMING_TAG=filled TIMING_SPEF=$(FINAL_FILLED_SPEF) $(TIMING_RUN) > $(@D)/filled_$*.log 2>&1 || \
+		{ tail -5 $(@D)/filled_$*.log; exit 1; }
 
 # Draw the routed block; doc/images/routed.png is a copy of this picture
 picture: $(GDS_FILE)

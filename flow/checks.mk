@@ -6,7 +6,7 @@ CHECK_TARGETS := check-cells check-cells-fault check-manufacturing check-manufac
 	check-clock check-clock-fault scan-shift-routed xcheck
 
 .PHONY: checks check-cells check-cells-fault check-manufacturing check-manufacturing-fault \
-	check-clock check-clock-fault scan-shift-routed
+	check-clock check-clock-fault scan-shift-routed sram-clock-report
 
 # Run every check and its fault cases, then count the targets that passed
 checks: $(FINAL_DB)
@@ -25,6 +25,13 @@ checks: $(FINAL_DB)
 	echo "checks: failed targets:$${failures:- none}"; \
 	echo "checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Report each SRAM's clock arrival against the mean register and its slack
+sram-clock-report: $(FINAL_DB)
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_ODB=$(FINAL_DB) CHECK_SPEF=$(ROUTE_SPEF) $(OPENROAD) -exit -no_init scripts/sram_clock_report.tcl \
+		> $(CHECKS_DIR)/sram_clock.log 2>&1 || { tail -5 $(CHECKS_DIR)/sram_clock.log; exit 1; }
+	@grep -v "^\[" $(CHECKS_DIR)/sram_clock.log | sed -n '/^Mean register/,$$p'
 
 # Measure the SLVT share, then show that spoiled copies fail
 check-cells: $(FINAL_DB)

@@ -66,6 +66,19 @@ proc read_timing_views {} {
     }
 }
 
+# Return the cell views of one corner, slow, typical or fast
+# The kit's typical views carry the same names as the slow ones with TT for SS.
+proc corner_views {corner} {
+    global liberty
+    if {$corner eq "typical"} {
+        return [lmap file [dict get $liberty slow] {string map {_SS_ _TT_} $file}]
+    }
+    if {![dict exists $liberty $corner]} {
+        error "unknown corner $corner, expected slow, typical or fast"
+    }
+    return [dict get $liberty $corner]
+}
+
 # Set layer and wire parasitics
 proc set_parasitics {} {
     global platform

@@ -7,21 +7,11 @@ set output $::env(HANDOFF_WORK)
 set parasitics [expr {[info exists ::env(HANDOFF_PARASITICS)] ? $::env(HANDOFF_PARASITICS) : "spef"}]
 file mkdir $output
 
-# Pick this corner's cell views
-# The kit's typical views carry the same names as the slow ones with TT for SS.
-if {$corner eq "typical"} {
-    set corner_files [lmap file [dict get $liberty slow] {string map {_SS_ _TT_} $file}]
-} elseif {[dict exists $liberty $corner]} {
-    set corner_files [dict get $liberty $corner]
-} else {
-    error "timing model: unknown corner $corner, expected slow, typical or fast"
-}
-
 # Read this corner alone
 # With several corners loaded the model takes the worst arc over all of them,
 # so a fast view would carry the slow clock-to-output and hide hold misses.
 source $platform/liberty_suppressions.tcl
-foreach file $corner_files {
+foreach file [corner_views $corner] {
     read_liberty $file
 }
 read_liberty $sram_liberty
