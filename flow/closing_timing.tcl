@@ -10,7 +10,23 @@ file mkdir $output
 # The port budgets count from the mean register clock arrival of the corner
 # loaded, so a session with several corners would move them.
 source $platform/liberty_suppressions.tcl
+file mkdir $output/liberty
 foreach file [corner_views $corner] {
+    # Read the clock gates' arcs without their condition on ENA and SE
+    # With the condition, OpenSTA passes no edge through a gate whose enable
+    # is held, and the scan mode then lost 3 to 10 ps against sign-off, which
+    # times those arcs.
+    if {[string match *_SEQ_* [file tail $file]]} {
+        set channel [open $file]
+        set text [read $channel]
+        close $channel
+        set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+        set file $output/liberty/[file tail $file]
+        set channel [open $file w]
+        puts -nonewline $channel $text
+        close $channel
+        puts "Closing timing: $count clock gate conditions dropped in [file tail $file]"
+    }
     read_liberty $file
 }
 read_liberty $sram_liberty
