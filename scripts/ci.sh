@@ -71,11 +71,22 @@ logic_lane() {
     --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 }
 
+# Floorplan keeps one thread busy although it runs at THREADS like the
+# other stages, so it shares this lane.
 synthesis_lane() {
   step synth make synth
+  step floorplan make THREADS="$threads" floorplan
   step reset_xcheck tests/xcheck/run.sh
   step reset_xcheck_fault tests/xcheck/fault.sh
   step models env MODEL_THREADS=1 model/run.sh
+}
+
+spare_stage_lane() {
+  step spare_stage env VERILATOR_JOBS="$half" tests/spare_stage/run.sh
+}
+
+spare_stage_fault_lane() {
+  step spare_stage_fault env VERILATOR_JOBS="$half" tests/spare_stage/fault.sh
 }
 
 place_check_lane() {
@@ -94,8 +105,7 @@ floorplan_early_lane() {
 
 step lock signoff lock
 side_by_side logic_lane synthesis_lane
-step spare_stage tests/spare_stage/run.sh
-step spare_stage_fault tests/spare_stage/fault.sh
+side_by_side spare_stage_lane spare_stage_fault_lane
 step place make THREADS="$threads" place
 side_by_side place_check_lane floorplan_early_lane
 

@@ -8,6 +8,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${1:-$root/rtl}
 out=${2:-$root/build/spare_stage}
+jobs=${VERILATOR_JOBS:-4}
 mkdir -p "$out"
 "$root/scripts/kit_models.sh" "$out/models"
 
@@ -32,7 +33,7 @@ for variant in pre post; do
 
   echo "spare_stage: building $variant ($parameter = $to, latency $latency)"
   files=$(python3 -c "import json,sys; print(' '.join(f.replace('rtl/', sys.argv[1] + '/', 1) for f in json.load(open(sys.argv[2]))['files']))" "$folder/rtl" "$root/design.json")
-  timeout 900 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  timeout 900 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
     --Mdir "$folder/obj" --top-module exact_match_table_tb \
     "$root/tb/emt_model_pkg.sv" "$root/tb/exact_match_table_tb.sv" $files \
     "$out/models/fakeram_256x128.v" "$out/models/sequential_cells.v" > "$folder/build.log" 2>&1 \
