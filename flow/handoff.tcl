@@ -324,3 +324,18 @@ if {![file exists $spef] || [file size $spef] == 0} {
     error "handoff: no parasitics written to $spef"
 }
 puts "Parasitics written to $spef"
+
+# Extract again with the reserved tracks filled
+# The fill is grounded VSS wiring, drawn as for the filled-track timing run,
+# and is taken away before anything else is written.
+source [file dirname [info script]]/reserved_fill.tcl
+set filled_spef $output/${design}_filled.spef
+file delete $filled_spef
+set fill [fill::add $block]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+fill::remove $fill
+write_spef $filled_spef
+if {![file exists $filled_spef] || [file size $filled_spef] == 0} {
+    error "handoff: no parasitics written to $filled_spef"
+}
+puts "Parasitics with the reserved tracks filled written to $filled_spef"

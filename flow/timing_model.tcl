@@ -37,7 +37,7 @@ rename ::handoff_set_driving_cell ::set_driving_cell
 set_load 0 [all_outputs]
 
 # Confirm that no driver reached the design
-set written_sdc $output/${design}_${corner}_model.sdc
+set written_sdc $output/${design}_${corner}_[expr {[info exists ::env(HANDOFF_TRACKS)] ? $::env(HANDOFF_TRACKS) : "empty"}]_model.sdc
 write_sdc -no_timestamp $written_sdc
 set sdc_channel [open $written_sdc]
 set sdc_text [read $sdc_channel]
@@ -63,6 +63,7 @@ report_parasitic_annotation
 puts "Timing model, $corner corner: setup WNS [format %.1f [sta::worst_slack -max]] ps, hold WNS [format %.1f [sta::worst_slack -min]] ps"
 
 # Write the model
-set model_file $output/${design}_${corner}.lib
-write_timing_model -library_name ${design}_${corner} -cell_name $design $model_file
+set model_name ${design}_${corner}[expr {[info exists ::env(HANDOFF_TRACKS)] && $::env(HANDOFF_TRACKS) eq "filled" ? "_filled" : ""}]
+set model_file $output/$model_name.lib
+write_timing_model -library_name $model_name -cell_name $design $model_file
 puts "Timing model written to $model_file"

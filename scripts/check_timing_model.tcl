@@ -115,15 +115,8 @@ check::run "check_timing_model" {
   puts "Model $model_file, $corner corner"
 
   # Read this corner's cell views
-  if {$corner eq "typical"} {
-    set corner_files [lmap file [dict get $liberty slow] {string map {_SS_ _TT_} $file}]
-  } elseif {[dict exists $liberty $corner]} {
-    set corner_files [dict get $liberty $corner]
-  } else {
-    error "unknown corner $corner, expected slow, typical or fast"
-  }
   source $platform/liberty_suppressions.tcl
-  foreach file $corner_files {
+  foreach file [corner_views $corner] {
     read_liberty $file
   }
   read_liberty $sram_liberty
