@@ -26,10 +26,11 @@ checks: $(FINAL_DB)
 	echo "checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Report each SRAM's clock arrival against the mean register and its slack
+# Report each SRAM's clock arrival against the mean register and its slack,
+# with the reserved tracks filled
 sram-clock-report: $(FINAL_DB)
 	@mkdir -p $(CHECKS_DIR)
-	CHECK_ODB=$(FINAL_DB) CHECK_SPEF=$(ROUTE_SPEF) $(OPENROAD) -exit -no_init scripts/sram_clock_report.tcl \
+	CHECK_ODB=$(FINAL_DB) CHECK_SPEF=$(FINAL_FILLED_SPEF) $(OPENROAD) -exit -no_init scripts/sram_clock_report.tcl \
 		> $(CHECKS_DIR)/sram_clock.log 2>&1 || { tail -5 $(CHECKS_DIR)/sram_clock.log; exit 1; }
 	@grep -v "^\[" $(CHECKS_DIR)/sram_clock.log | sed -n '/^Mean register/,$$p'
 
