@@ -447,8 +447,19 @@ east and west along the north band on M6 and drops on M7 into each logic
 column and the west region. Leaf nets use M2 to M5. The targets at the slow
 corner are 80 ps of skew and 350 ps of insertion delay. Clock buffers and
 gates are LVT, because an RVT tree would exceed the 350 ps insertion
-target. The SRAM clock pins may be clocked early on purpose, which helps
-both their 50 ps hold and the read stage, at the cost of the address path.
+target.
+
+Each SRAM takes its clock from a copy of the tree buffer that, by the
+placement estimate, clocks it about 40 ps ahead of the mean register
+arrival, which helps both its 50 ps hold and the read stage at the cost
+of the address path. On the routed block the SRAM clocks land from
+@@SRAM_EARLY@@ ps before to @@SRAM_LATE@@ ps after the mean register
+arrival at SS. That window is accepted rather than trimmed to 40 ps,
+because every SRAM keeps positive setup slack on both its address side
+(at least @@SRAM_INTO@@ ps) and its read side (at least @@SRAM_OUT@@ ps) at
+SS, and positive hold at its inputs (at least @@SRAM_HOLD@@ ps) at FF, with
+the reserved tracks filled (``make sram-clock-report``, record *Sign-off of
+the closed block*).
 
 Every clock gate that clocks more than 24 registers, or registers more
 than 40 um apart, is copied by location before the tree is built, and
@@ -459,13 +470,22 @@ gates*).
 ``mgmt_clk`` has a small tree in the west region under the same layer
 rule.
 
+The trunk is routed before the logic and alone. While it is routed, M2 to
+M5 are obstructed everywhere except in a window of half the pin-access
+distance around each trunk pin, and trunk nets that still leave a shape
+below M6 beyond pin access are routed again with only their own windows
+open. The routed trunk is then held as fixed wiring while the logic is
+routed, and the ECO holds it the same way (record *Clock trunk layers*).
+
 Manufacturability rules
 -----------------------
 
 The rules are built by script from the installed kit and only tighten it.
 
 * Clock nets from the root to the last buffer level are routed on M6 and
-  M7, except for pin access.
+  M7, except for pin access. Pin access is a wire or via below M6 that
+  lies wholly within 1 um of a pin of its own net, which holds the via
+  stack and the short jog onto the first free M6 or M7 track.
 * Every cell with five or more pins in the kit LEF, supply pins included,
   has one free site on each side, where only filler, tap or decap cells
   may stand. This pads NAND2, XOR2 and every flip-flop, about 38,000
@@ -512,8 +532,9 @@ chip routes its own wires there, so a wire on the track beside a reserved
 one sees a switching neighbour in the chip that the block's extraction
 does not. Timing is therefore closed twice: once on the block as routed,
 and once on a copy with a minimum-width wire on every reserved track, in
-both modes at SS and FF. The hand-off timing views are written from the
-worse of the two for each arc.
+both modes at SS and FF. The hand-off timing views come as two sets for
+each corner, one extracted with the reserved tracks empty and one with
+them filled, and the chip times its paths through the block with both.
 
 The wires of the filled copy are drawn as VSS special wiring, so the
 extraction counts the coupling of each neighbour to them as capacitance to
@@ -658,9 +679,10 @@ Further runs:
 * The spare-stage regression builds the RTL once with ``PRE`` = 4 and once
   with ``POST`` = 2, and runs the workload and the longest chain against
   the model at latency 8.
-* A filled-track timing run, on a copy of the routed database with a wire
-  on every reserved M6 and M7 track, extracted and timed at SS and FF.
-  It has not been built.
+* A filled-track timing run (``make filled-timing``), on a copy of the
+  routed database with a wire on every reserved M6 and M7 track,
+  extracted and timed by the sign-off command in both modes at SS, TT
+  and FF. The ECO repairs on the same filled extraction.
 * A four-state reset simulation in Icarus starts from unknown inputs and no
   initial values, releases both resets, and fails if any control output is
   still unknown.

@@ -291,8 +291,13 @@ proc ::trunk::release {} {
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
+    # The router draws the via stack to a block pin above its top layer even
+    # on a held net. The held wire already holds that stack.
     if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
-      error "trunk: [$net getName] was routed while held"
+      if {[llength [$net getBTerms]] == 0} {
+        error "trunk: [$net getName] was routed while held"
+      }
+      odb::dbWire_destroy [$net getWire]
     }
     $wire attach $net
     trunk::restore_guides $net $guides
