@@ -46,14 +46,14 @@ $(GLOBAL_ROUTE_DB): $(BUILD_DIR)/stamps/global_route
 	$(call timed,$(OPENROAD_ROUTE) flow/global_route.tcl,global_route)
 
 $(BUILD_DIR)/stamps/route: $(GLOBAL_ROUTE_DB) FORCE
-	$(call stamp,$(GLOBAL_ROUTE_DB) flow/setup.tcl flow/route.tcl flow/clock_trunk.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(ROUTE_THREADS))
+	$(call stamp,$(GLOBAL_ROUTE_DB) flow/setup.tcl flow/route.tcl flow/clock_trunk.tcl flow/wires.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(ROUTE_THREADS))
 
 $(ROUTE_DB) $(ROUTE_DEF) &: $(BUILD_DIR)/stamps/route
 	$(call timed,timeout $(ROUTE_TIME_LIMIT) $(OPENROAD_ROUTE) flow/route.tcl,route)
 
 # Repair the last timing misses on extracted wires
 $(BUILD_DIR)/stamps/eco: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/setup.tcl flow/eco.tcl flow/clock_trunk.tcl flow/reserved_fill.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(ROUTE_THREADS))
+	$(call stamp,$(ROUTE_DB) flow/setup.tcl flow/eco.tcl flow/clock_trunk.tcl flow/reserved_fill.tcl flow/wires.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(ROUTE_THREADS))
 
 $(FINAL_DB) $(FINAL_DEF) &: $(BUILD_DIR)/stamps/eco
 	$(call timed,timeout $(ROUTE_TIME_LIMIT) $(OPENROAD_ROUTE) flow/eco.tcl,eco)

@@ -20,18 +20,10 @@ foreach net [$block getNets] {
         continue
     }
     set class [expr {[dict exists $trunk $net] ? "trunk" : "leaf"}]
-    set iterator [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $iterator begin [$net getWire]
-    while {[$iterator getNextPath $path]} {
-        while {[$iterator getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                continue
-            }
-            set box [$shape getBox]
-            puts $output "$class [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    foreach shape [wire_shapes $net] {
+        lassign $shape via layer box
+        if {$via eq ""} {
+            puts $output "$class [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
             dict incr counts $class
         }
     }

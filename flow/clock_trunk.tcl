@@ -6,6 +6,8 @@
 # while the other nets are routed around it, and given back its own wires at
 # the end.
 
+source [file dirname [info script]]/wires.tcl
+
 namespace eval ::trunk {
   variable held {}
 }
@@ -199,35 +201,23 @@ proc ::trunk::stray_nets {block nets lowest access} {
       lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
         [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL" || $wire eq ""} {
-      continue
-    }
-    set iterator [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $iterator begin $wire
     set outside 0
-    while {!$outside && [$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        set layer [expr {[$shape isVia] ? [[$shape getTechVia] getBottomLayer] : [$shape getTechLayer]}]
-        if {[$layer getRoutingLevel] >= $level} {
-          continue
-        }
-        set box [$shape getBox]
-        set inside 0
-        foreach window $windows {
-          lassign $window left bottom right top
-          if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMin] >= $bottom && [$box yMax] <= $top} {
-            set inside 1
-            break
-          }
-        }
-        if {!$inside} {
-          set outside 1
+    foreach shape [wire_shapes $net] {
+      lassign $shape via layer box
+      if {[$layer getRoutingLevel] >= $level} {
+        continue
+      }
+      set inside 0
+      foreach window $windows {
+        lassign $window left bottom right top
+        if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMin] >= $bottom && [$box yMax] <= $top} {
+          set inside 1
           break
         }
+      }
+      if {!$inside} {
+        set outside 1
+        break
       }
     }
     if {$outside} {
@@ -250,28 +240,16 @@ proc ::trunk::hold {block nets} {
       error "trunk: [$net getName] has no wires to hold"
     }
     set swire [odb::dbSWire_create $net ROUTED]
-    set iterator [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $iterator begin $wire
-    while {[$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        set box [$shape getBox]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL" || $via eq ""} {
-            set via [$shape getVia]
-          }
-          set outline [$via getBBox]
-          odb::dbSBox_create $swire $via [expr {[$box xMin] - [$outline xMin]}] \
-            [expr {[$box yMin] - [$outline yMin]}] STRIPE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] \
-            [$box xMax] [$box yMax] STRIPE
-        }
-        incr shapes
+    foreach shape [wire_shapes $net] {
+      lassign $shape via layer box
+      if {$via ne ""} {
+        set outline [$via getBBox]
+        odb::dbSBox_create $swire $via [expr {[$box xMin] - [$outline xMin]}] \
+          [expr {[$box yMin] - [$outline yMin]}] STRIPE
+      } else {
+        odb::dbSBox_create $swire $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
       }
+      incr shapes
     }
     $wire detach
     set guides [trunk::save_guides $net]

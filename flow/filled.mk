@@ -11,7 +11,7 @@ FILLED_SIGNOFF := $(BUILD_DIR)/signoff/filled
 filled: $(FILLED_DB)
 
 $(FILLED_DIR)/stamps/filled: $(FILLED_SOURCE) FORCE
-	$(call stamp,$(FILLED_SOURCE) flow/setup.tcl flow/filled_tracks.tcl flow/reserved_fill.tcl $(RULES_FILE))
+	$(call stamp,$(FILLED_SOURCE) flow/setup.tcl flow/filled_tracks.tcl flow/reserved_fill.tcl flow/wires.tcl $(RULES_FILE))
 
 $(FILLED_DB): $(FILLED_DIR)/stamps/filled
 	$(call timed,FILLED_SOURCE=$(FILLED_SOURCE) FILLED_OUTPUT=$@ $(OPENROAD_RUN) flow/filled_tracks.tcl,filled_tracks)

@@ -44,7 +44,7 @@ signoff: handoff-views
 
 # Abstract, netlist and parasitics
 $(BUILD_DIR)/stamps/handoff: $(FINAL_DB) FORCE
-	$(call stamp,$(FINAL_DB) flow/setup.tcl flow/handoff.tcl flow/reserved_fill.tcl $(RULES_FILE) $(PLATFORM_DIR)/rcx_patterns.rules,HANDOFF_PARASITICS=$(HANDOFF_PARASITICS))
+	$(call stamp,$(FINAL_DB) flow/setup.tcl flow/handoff.tcl flow/reserved_fill.tcl flow/wires.tcl $(RULES_FILE) $(PLATFORM_DIR)/rcx_patterns.rules,HANDOFF_PARASITICS=$(HANDOFF_PARASITICS))
 
 $(HANDOFF_SESSION) &: $(BUILD_DIR)/stamps/handoff
 	$(call timed,$(HANDOFF_ENV) $(OPENROAD_RUN) flow/handoff.tcl,handoff)

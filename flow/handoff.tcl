@@ -1,6 +1,7 @@
 # Hand-off views
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/wires.tcl
 set routed_db $::env(HANDOFF_DB)
 set output $::env(HANDOFF_WORK)
 file mkdir $output
@@ -202,27 +203,14 @@ dict for {name boxes} $pin_clearings {
 set wire_shapes {}
 foreach net [$block getNets] {
     set boxes {}
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set iterator [odb::dbWirePathItr]
-        set path [odb::dbWirePath]
-        set path_shape [odb::dbWirePathShape]
-        $iterator begin $wire
-        while {[$iterator getNextPath $path]} {
-            while {[$iterator getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getVia]
-                    }
-                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-                } else {
-                    set layers [list [[$shape getTechLayer] getName]]
-                }
-                lappend boxes [list $layers [$shape getBox]]
-            }
+    foreach shape [wire_shapes $net] {
+        lassign $shape via layer box
+        if {$via ne ""} {
+            set layers [list [$layer getName] [[$via getTopLayer] getName]]
+        } else {
+            set layers [list [$layer getName]]
         }
+        lappend boxes [list $layers $box]
     }
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {

@@ -1,5 +1,7 @@
 # Reserved-track fill
 
+source [file dirname [info script]]/wires.tcl
+
 namespace eval ::fill {
   variable shapes
 }
@@ -41,29 +43,14 @@ proc ::fill::add {block} {
 
   # Collect the M6 and M7 shapes already in the block
   # Read signal wires
-  set iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || $wire eq ""} {
-      continue
-    }
-    $iterator begin $wire
-    while {[$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        set box [$shape getBox]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL" || $via eq ""} {
-            set via [$shape getVia]
-          }
-          set outline [$via getBBox]
-          fill::add_via $via [expr {[$box xMin] - [$outline xMin]}] [expr {[$box yMin] - [$outline yMin]}]
-        } else {
-          fill::add_shape [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        }
+    foreach shape [wire_shapes $net] {
+      lassign $shape via layer box
+      if {$via ne ""} {
+        set outline [$via getBBox]
+        fill::add_via $via [expr {[$box xMin] - [$outline xMin]}] [expr {[$box yMin] - [$outline yMin]}]
+      } else {
+        fill::add_shape [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
       }
     }
   }
