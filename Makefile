@@ -111,7 +111,7 @@ signoff: $(GDS_FILE)
 	echo "signoff: own scripts and hand-off done, exit $$status"; \
 	exit $$status
 
-# Protocol models, outside continuous integration
+# Protocol models
 model:
 	model/run.sh
 

@@ -9,7 +9,8 @@ core clock. Both are checked with Rumur. Run them with ``make model``,
 which calls ``model/run.sh``. The script builds each model and its
 deliberate-failure variants under ``build/model/``, prints each result as
 it goes, and exits non-zero on any unexpected result, on a build error or
-when a check runs past five minutes. It is not part of CI.
+when a check runs past five minutes. CI runs the script as one step with
+``MODEL_THREADS=1``, which took 75 s.
 
 Entry update model
 ------------------

@@ -66,8 +66,8 @@ lines behind them.
 The project needs these tools, as installed on the build machine:
 `signoff` (the sign-off command, which judges the design), OpenROAD with
 the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout and, for `make model`
-only, rumur (Debian package `rumur`).
+`read_slang`, Verilator, Icarus Verilog, KLayout and rumur (Debian package
+`rumur`), which `.ci/run` installs with apt-get when it is missing.
 
 | command | what it does |
 |---|---|
@@ -84,7 +84,7 @@ only, rumur (Debian package `rumur`).
 | `make check-floorplan`, `make check-place` | the placed design against the floorplan, utilization, scan and constraint targets |
 | `make xcheck`, `make spare-stage` | the four-state reset simulation and the spare-stage regression, each with its fault copy |
 | `make scan-shift` | a four-state shift through every scan chain of the placed netlist in Icarus, and two spoiled copies |
-| `make model` | the Murphi models of the entry update and the register handshake (outside CI) |
+| `make model` | the Murphi models of the entry update and the register handshake |
 
 Each stage reruns when the content of its inputs changes. `THREADS`
 (default 4) pins the thread count up to placement and `ROUTE_THREADS`
@@ -94,12 +94,15 @@ fixed count. `NUM_BLOCKS` can be set for a trial build, which goes to
 
 `make ci` runs `signoff run signoff/exact_match_table.toml --only
 lock,design,bench,mutants,coverage`, the four-state reset simulation and
-the spare-stage regression with their fault copies, the flow through
-placement, the placement and floorplan checks with their fault cases, and
-`signoff run --early` on the placed database. It ends with a line of the
-form `N passed, N failed`, and took 21 minutes at 4 threads on a clean
-clone of commit 9c5c21c (12 passed, 0 failed), just over the 20-minute
-aim.
+the spare-stage regression with their fault copies, the protocol models,
+the flow through placement, the placement and floorplan checks with their
+fault cases, and `signoff run --early` on the placed database. Steps that
+do not depend on each other run side by side in lanes sized so that no
+more than `THREADS` threads are busy, and every check after placement reads
+the database that the place step built. Each step keeps its log in
+`build/ci/`. The run ends with the time of each step and a line of the form
+`N passed, N failed`. It took 17 minutes at 4 threads on a clean clone of
+commit f17deec (15 passed, 0 failed), of which placement took 8.7 minutes.
 
 ## RTL freeze
 
