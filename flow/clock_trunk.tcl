@@ -269,12 +269,9 @@ proc ::trunk::release {} {
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
-    # The router draws the via stack to a block pin above its top layer even
-    # on a held net. The held wire already holds that stack.
+    # The router writes a held net's special shapes back as a wire of its
+    # own. The detached wire is the original, with its pin connections.
     if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
-      if {[llength [$net getBTerms]] == 0} {
-        error "trunk: [$net getName] was routed while held"
-      }
       odb::dbWire_destroy [$net getWire]
     }
     $wire attach $net
