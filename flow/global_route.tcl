@@ -51,7 +51,10 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 # routing adds.
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -max_utilization 70
+# Setup keeps 50 ps in hand, since detailed routing cost the routed block
+# about 60 ps against this estimate and the filled reserved tracks up to 70 ps
+# more, and the ECO after routing moves only the cells it changes.
+repair_timing -setup -setup_margin 50 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -max_utilization 70
 
 # Legalize the repairs and route their nets again
