@@ -46,17 +46,41 @@ $(GLOBAL_ROUTE_DB): $(BUILD_DIR)/stamps/global_route
 	$(call timed,$(OPENROAD_ROUTE) flow/global_route.tcl,global_route)
 
 $(BUILD_DIR)/stamps/route: $(GLOBAL_ROUTE_DB) FORCE
-	$(call stamp,$(GLOBAL_ROUTE_DB) flow/setup.tcl flow/route.tcl flow/clock_trunk.tcl flow/wires.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(ROUTE_THREADS))
+	$(call stamp,$(GLOBAL_ROUTE_DB) flow/setup.tcl flow/route.tcl flow/route_trunk.tcl flow/clock_trunk.tcl flow/wires.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(ROUTE_THREADS))
+
+# Route the clock trunk alone in three sessions, the first for the whole
+# trunk and two for the nets that strayed below M6, then the logic round it
+ROUTE_TRUNK = TRUNK_PASS=$(1) TRUNK_INPUT=$(2) TRUNK_OUTPUT=$(3) $(OPENROAD_ROUTE) flow/route_trunk.tcl
 
 $(ROUTE_DB) $(ROUTE_DEF) &: $(BUILD_DIR)/stamps/route
+	$(call timed,$(call ROUTE_TRUNK,0,$(GLOBAL_ROUTE_DB),$(@D)/trunk_0.odb),trunk_0)
+	$(call timed,$(call ROUTE_TRUNK,1,$(@D)/trunk_0.odb,$(@D)/trunk_1.odb),trunk_1)
+	$(call timed,$(call ROUTE_TRUNK,2,$(@D)/trunk_1.odb,$(@D)/trunk.odb),trunk_2)
 	$(call timed,timeout $(ROUTE_TIME_LIMIT) $(OPENROAD_ROUTE) flow/route.tcl,route)
 
 # Repair the last timing misses on extracted wires
 $(BUILD_DIR)/stamps/eco: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/setup.tcl flow/eco.tcl flow/clock_trunk.tcl flow/reserved_fill.tcl flow/wires.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(ROUTE_THREADS))
+	$(call stamp,$(ROUTE_DB) flow/setup.tcl flow/eco.tcl flow/extract.tcl flow/clock_trunk.tcl flow/reserved_fill.tcl flow/wires.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(ROUTE_THREADS))
 
+# Repair in up to three rounds, each in a session of its own, until a round
+# finds nothing to repair, then extract the last round empty and filled
 $(FINAL_DB) $(FINAL_DEF) &: $(BUILD_DIR)/stamps/eco
-	$(call timed,timeout $(ROUTE_TIME_LIMIT) $(OPENROAD_ROUTE) flow/eco.tcl,eco)
+	@mkdir -p $(@D)
+	@rm -f $(@D)/round*.odb $(@D)/round*.def
+	@input=$(ROUTE_DB); \
+	for round in 1 2 3; do \
+		echo "eco round $$round: started, log in $(@D)/eco_$$round.log"; \
+		start=$$(date +%s); \
+		if ! ECO_ROUND=$$round ECO_INPUT=$$input timeout $(ROUTE_TIME_LIMIT) $(OPENROAD_ROUTE) flow/eco.tcl \
+			> $(@D)/eco_$$round.log 2>&1; then \
+			tail -n 20 $(@D)/eco_$$round.log; echo "eco round $$round: failed"; exit 1; fi; \
+		grep -E "^(Before|After) round" $(@D)/eco_$$round.log; \
+		echo "eco round $$round: finished in $$(( $$(date +%s) - start )) s"; \
+		input=$(@D)/round$$round.odb; \
+		if grep -q "no repair needed" $(@D)/eco_$$round.log; then break; fi; \
+	done; \
+	cp $$input $(FINAL_DB); cp $${input%.odb}.def $(FINAL_DEF)
+	$(call timed,$(OPENROAD_RUN) flow/extract.tcl,extract)
 
 $(BUILD_DIR)/stamps/gds: $(FINAL_DEF) FORCE
 	$(call stamp,$(FINAL_DEF) flow/gds.py $(STREAM_LEFS) $(STREAM_GDS))

@@ -7,9 +7,12 @@ set output $build/eco
 set reports $output/reports
 file mkdir $reports
 
-# Read the routed design
+# Read the routed design, or the last round
+# The router keeps its view of the design within a session and would not see
+# a second round's changes, so each round runs in a session of its own.
+set round $::env(ECO_ROUND)
 read_timing_views
-read_db $build/route/final.odb
+read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $repository/constraints/func.sdc
 set_parasitics
@@ -33,9 +36,9 @@ proc extract_and_report {label} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     fill::remove $fill
-    write_spef $output/final_filled.spef
+    write_spef $output/filled.spef
     foreach corner {slow fast} {
-        read_spef -corner $corner $output/final_filled.spef
+        read_spef -corner $corner $output/filled.spef
     }
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
         + [sta::max_fanout_violation_count]}]
@@ -63,104 +66,90 @@ proc snapshot {block} {
     return [list $cells $nets]
 }
 
-# Repair in rounds until the extracted wires show no miss
-# Each round repairs with a margin, lets only new and resized cells move, and
+# Repair until the extracted wires show no miss
+# A round repairs with a margin, lets only new and resized cells move, and
 # routes again only the nets whose pins changed or moved. Every other wire
 # stays as routed, so the repair is judged on the wires that will be built.
-set result [extract_and_report "Routed"]
-set written 0
-for {set round 1} {$round <= 3} {incr round} {
-    lassign $result electrical setup hold
-    if {$electrical == 0 && $setup >= 0 && $hold >= 0} {
-        break
-    }
-    lassign [snapshot $block] cells_before nets_before
-
-    # Repair slew, capacitance and fanout, then setup and hold
-    remove_fillers
-    global_route -start_incremental
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
-    repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -max_utilization 70
-
-    # Legalize with every unchanged cell locked
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $cells_before $name]
-            && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    global_route -end_incremental -resistance_aware
-
-    # Clear the wires of every net whose pins changed or moved
-    lassign [snapshot $block] cells_after nets_after
-    set moved {}
-    dict for {name state} $cells_after {
-        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
-            dict set moved $name 1
-        }
-    }
-    set cleared 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getWire] eq ""} {
-            continue
-        }
-        set changed [expr {![dict exists $nets_before [$net getName]]
-            || [dict get $nets_before [$net getName]] ne [dict get $nets_after [$net getName]]}]
-        foreach iterm [$net getITerms] {
-            if {[dict exists $moved [[$iterm getInst] getName]]} {
-                set changed 1
-                break
-            }
-        }
-        if {$changed} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-        }
-    }
-    puts "ECO round $round: [dict size $moved] cells new, resized or moved, wires of $cleared nets cleared"
-
-    # Route the cleared nets around the held clock trunk
-    set trunk [trunk::nets $block {core_clk mgmt_clk}]
-    trunk::hold $block $trunk
-    trunk::clear_access_points $block
-    detailed_route -output_drc $reports/route_drc_$round.rpt -drc_report_iter_step 5 -verbose 1
-    trunk::release
-    filler_placement $fillers
-    check_placement -verbose
-    global_connect
-
-    # Save before extraction, which drops the router's patches
-    write_db $output/final.odb
-    write_def $output/final.def
-    set written 1
-    puts "ECO round $round written to $output/final.odb"
-    set result [extract_and_report "After round $round"]
+lassign [extract_and_report "Before round $round"] electrical setup hold
+if {$electrical == 0 && $setup >= 0 && $hold >= 0} {
+    puts "ECO round $round: no repair needed"
+    write_db $output/round$round.odb
+    write_def $output/round$round.def
+    exit
 }
+lassign [snapshot $block] cells_before nets_before
 
-# Save the routed block as it is when it needed no repair
-if {!$written} {
-    write_db $output/final.odb
-    write_def $output/final.def
+# Repair slew, capacitance and fanout, then setup and hold
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -max_utilization 70
+
+# Legalize with every unchanged cell locked
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental -resistance_aware
+
+# Clear the wires of every net whose pins changed or moved
+lassign [snapshot $block] cells_after nets_after
+set moved {}
+dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+        dict set moved $name 1
+    }
+}
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getWire] eq ""} {
+        continue
+    }
+    set changed [expr {![dict exists $nets_before [$net getName]]
+        || [dict get $nets_before [$net getName]] ne [dict get $nets_after [$net getName]]}]
+    foreach iterm [$net getITerms] {
+        if {[dict exists $moved [[$iterm getInst] getName]]} {
+            set changed 1
+            break
+        }
+    }
+    if {$changed} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+puts "ECO round $round: [dict size $moved] cells new, resized or moved, wires of $cleared nets cleared"
+
+# Route the cleared nets around the held clock trunk
+set trunk [trunk::nets $block {core_clk mgmt_clk}]
+trunk::hold $block $trunk
+trunk::clear_access_points $block
+detailed_route -output_drc $reports/route_drc_$round.rpt -drc_report_iter_step 5 -verbose 1
+trunk::release
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+# Save before extraction, which drops the router's patches
+write_db $output/round$round.odb
+write_def $output/round$round.def
+puts "ECO round $round written to $output/round$round.odb"
+extract_and_report "After round $round"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_$round.txt
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $reports/setup.txt
+    -fields {slew cap fanout} -digits 1 > $reports/setup_$round.txt
 report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded \
-    -digits 1 > $reports/hold.txt
+    -digits 1 > $reports/hold_$round.txt
 report_design_area
-
-# Write the wires with the reserved tracks empty too
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $output/final.spef
-puts "Repaired design written to $output/final.odb"

@@ -6,9 +6,9 @@ set output $build/route
 set reports $output/reports
 file mkdir $reports
 
-# Read the globally routed design
+# Read the design with its clock trunk routed
 read_timing_views
-read_db $output/global_route.odb
+read_db $output/trunk.odb
 set ::clock_tree_built 1
 read_sdc $repository/constraints/func.sdc
 set_parasitics
@@ -23,39 +23,8 @@ source $::env(RULES_FILE)
 rules::pad_cells
 rules::clock_layers
 
-# Route the clock trunk first and alone
-# Below M6 the trunk may only reach its pins. The layers there are obstructed
-# outside a window around each trunk pin, half the pin-access distance wide,
-# so that the windows of two pins overlap only where the pins stand closer
-# than that distance. With full-size windows the router joined neighbouring
-# pins on M2 and M3 through the overlap.
 set block [ord::get_db_block]
 set trunk [trunk::nets $block {core_clk mgmt_clk}]
-set window [expr {$rules::pin_access_um / 2}]
-set blocked [trunk::block_lower_layers $block $trunk {M2 M3 M4 M5} $window]
-trunk::route_alone $block $trunk -output_drc $reports/trunk_drc.rpt -verbose 1
-trunk::unblock $blocked
-
-# Route the stray trunk nets again with only their own windows open
-# A net can still stray into the window of another trunk pin. Each pass holds
-# the rest of the trunk and reroutes the nets that strayed.
-for {set pass 1} {$pass <= 2} {incr pass} {
-    set stray [trunk::stray_nets $block $trunk M6 $rules::pin_access_um]
-    puts "route: trunk pass $pass, [llength $stray] nets below M6 beyond pin access"
-    if {[llength $stray] == 0} {
-        break
-    }
-    trunk::hold $block [lmap net $trunk {expr {$net in $stray ? [continue] : $net}}]
-    foreach net $stray {
-        odb::dbWire_destroy [$net getWire]
-    }
-    trunk::clear_access_points $block
-    set blocked [trunk::block_lower_layers $block $stray {M2 M3 M4 M5} $window]
-    trunk::route_alone $block $stray -output_drc $reports/trunk_drc_$pass.rpt -verbose 1
-    trunk::unblock $blocked
-    trunk::release
-}
-puts "route: [llength [trunk::stray_nets $block $trunk M6 $rules::pin_access_um]] trunk nets below M6 beyond pin access"
 
 # Route the rest in detail around the held trunk
 # The router takes its layers from set_routing_layers, M2 to M7, and reaches

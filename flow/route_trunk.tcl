@@ -1,0 +1,57 @@
+# Clock trunk routing, one pass a session
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_trunk.tcl
+set pass $::env(TRUNK_PASS)
+set output $build/route
+set reports $output/reports
+file mkdir $reports
+
+# Read the globally routed design, or the last pass
+# The router keeps its view of the design from one run to the next within a
+# session and does not see nets held or obstructions made in between, so
+# each pass runs in a session of its own.
+read_timing_views
+read_db $::env(TRUNK_INPUT)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+if {![file exists $::env(RULES_FILE)]} {
+    error "route: $::env(RULES_FILE) is missing, so the trunk layers and cell padding can't be applied"
+}
+source $::env(RULES_FILE)
+rules::pad_cells
+rules::clock_layers
+set block [ord::get_db_block]
+set trunk [trunk::nets $block {core_clk mgmt_clk}]
+
+# Obstruct below M6 outside windows round the trunk pins
+# Below M6 the trunk may only reach its pins. The windows are half the
+# pin-access distance wide, so that the windows of two pins overlap only
+# where the pins stand closer than that distance. With full-size windows the
+# router joined neighbouring pins on M2 and M3 through the overlap.
+set window [expr {$rules::pin_access_um / 2}]
+
+if {$pass == 0} {
+    # Route the whole trunk alone
+    set blocked [trunk::block_lower_layers $block $trunk {M2 M3 M4 M5} $window]
+    trunk::route_alone $block $trunk -output_drc $reports/trunk_drc_0.rpt -verbose 1
+    trunk::unblock $blocked
+} else {
+    # Route the stray nets again with only their own windows open
+    # A net can still stray into the window of another trunk pin, so the rest
+    # of the trunk is held while the stray nets are routed again.
+    set stray [trunk::stray_nets $block $trunk M6 $rules::pin_access_um]
+    puts "route: trunk pass $pass, [llength $stray] nets below M6 beyond pin access"
+    if {[llength $stray] > 0} {
+        trunk::hold $block [lmap net $trunk {expr {$net in $stray ? [continue] : $net}}]
+        foreach net $stray {
+            odb::dbWire_destroy [$net getWire]
+        }
+        trunk::clear_access_points $block
+        set blocked [trunk::block_lower_layers $block $stray {M2 M3 M4 M5} $window]
+        trunk::route_alone $block $stray -output_drc $reports/trunk_drc_$pass.rpt -verbose 1
+        trunk::unblock $blocked
+        trunk::release
+    }
+}
+puts "route: after trunk pass $pass, [llength [trunk::stray_nets $block $trunk M6 $rules::pin_access_um]] nets below M6 beyond pin access"
+write_db $::env(TRUNK_OUTPUT)
