@@ -30,6 +30,14 @@ set trunk [trunk::nets $block {core_clk mgmt_clk}]
 # router joined neighbouring pins on M2 and M3 through the overlap.
 set window [expr {$rules::pin_access_um / 2}]
 
+# Narrow the windows again on the last pass
+# The nets that stray after two passes join two pins that stand closer than
+# the pin-access distance, mostly a clock gate and the buffer beside it,
+# whose half-size windows still touch.
+if {$pass >= 3} {
+    set window [expr {$rules::pin_access_um / 4}]
+}
+
 if {$pass == 0} {
     # Route the whole trunk alone
     set blocked [trunk::block_lower_layers $block $trunk {M2 M3 M4 M5} $window]
@@ -48,7 +56,12 @@ if {$pass == 0} {
         }
         trunk::clear_access_points $block
         set blocked [trunk::block_lower_layers $block $stray {M2 M3 M4 M5} $window]
-        trunk::route_alone $block $stray -output_drc $reports/trunk_drc_$pass.rpt -verbose 1
+        if {[catch {trunk::route_alone $block $stray -output_drc $reports/trunk_drc_$pass.rpt -verbose 1} message]} {
+            # Keep the last pass when a window is too small to reach a pin
+            puts "route: trunk pass $pass failed ($message), the trunk of pass [expr {$pass - 1}] is kept"
+            file copy -force $::env(TRUNK_INPUT) $::env(TRUNK_OUTPUT)
+            exit
+        }
         trunk::unblock $blocked
         trunk::release
     }
