@@ -28,8 +28,8 @@ set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERx
 # Time the block on extracted wires
 # The repair sees the reserved tracks filled, as the chip's router may leave
 # them. The fill is taken away again before anything is routed or written.
-# Returns the number of slew, capacitance and fanout misses and the worst
-# setup and hold slack.
+# Returns the number of slew and capacitance misses and the worst setup and
+# hold slack.
 proc extract_and_report {label} {
     global platform output block
     set fill [fill::add $block]
@@ -40,11 +40,12 @@ proc extract_and_report {label} {
     foreach corner {slow fast} {
         read_spef -corner $corner $output/filled.spef
     }
-    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-        + [sta::max_fanout_violation_count]}]
+    # Fanout is not counted: the constraints set no fanout limit, and the
+    # count stopped the session with signal 11 in sta::CheckFanouts.
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     set setup [sta::worst_slack -max -corner slow]
     set hold [sta::worst_slack -min -corner fast]
-    puts [format "%s, reserved tracks filled: slow corner setup WNS %.1f ps, TNS %.1f ps, fast corner hold WNS %.1f ps, %d slew, capacitance or fanout misses" \
+    puts [format "%s, reserved tracks filled: slow corner setup WNS %.1f ps, TNS %.1f ps, fast corner hold WNS %.1f ps, %d slew or capacitance misses" \
         $label $setup [sta::total_negative_slack -max -corner slow] $hold $electrical]
     return [list $electrical $setup $hold]
 }
