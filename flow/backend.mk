@@ -63,25 +63,31 @@ $(ROUTE_DB) $(ROUTE_DEF) &: $(BUILD_DIR)/stamps/route
 $(BUILD_DIR)/stamps/eco: $(ROUTE_DB) FORCE
 	$(call stamp,$(ROUTE_DB) flow/setup.tcl flow/eco.tcl flow/extract.tcl flow/clock_trunk.tcl flow/reserved_fill.tcl flow/wires.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(ROUTE_THREADS))
 
-# Repair in up to three rounds, each in a session of its own, until a round
-# finds nothing to repair, then extract the last round empty and filled
+# Repair in up to three rounds until a round finds nothing to repair. Each
+# round extracts its input in one session and repairs and routes in the
+# next, since extraction drops the router's patches from the wires that a
+# round keeps. The last input is then extracted empty and filled.
+EXTRACT = EXTRACT_DB=$(1) EXTRACT_OUTPUT=$(2) $(OPENROAD_RUN) flow/extract.tcl
+
 $(FINAL_DB) $(FINAL_DEF) &: $(BUILD_DIR)/stamps/eco
 	@mkdir -p $(@D)
 	@rm -f $(@D)/round*.odb $(@D)/round*.def
 	@input=$(ROUTE_DB); \
 	for round in 1 2 3; do \
-		echo "eco round $$round: started, log in $(@D)/eco_$$round.log"; \
+		echo "eco round $$round: started, logs in $(@D)/extract_$$round.log and $(@D)/eco_$$round.log"; \
 		start=$$(date +%s); \
-		if ! ECO_ROUND=$$round ECO_INPUT=$$input timeout $(ROUTE_TIME_LIMIT) $(OPENROAD_ROUTE) flow/eco.tcl \
-			> $(@D)/eco_$$round.log 2>&1; then \
+		if ! $(call EXTRACT,$$input,$(@D)/input_$$round) > $(@D)/extract_$$round.log 2>&1; then \
+			tail -n 20 $(@D)/extract_$$round.log; echo "eco round $$round: extraction failed"; exit 1; fi; \
+		if ! ECO_ROUND=$$round ECO_INPUT=$$input ECO_SPEF=$(@D)/input_$${round}_filled.spef \
+			timeout $(ROUTE_TIME_LIMIT) $(OPENROAD_ROUTE) flow/eco.tcl > $(@D)/eco_$$round.log 2>&1; then \
 			tail -n 20 $(@D)/eco_$$round.log; echo "eco round $$round: failed"; exit 1; fi; \
-		grep -E "^(Before|After) round" $(@D)/eco_$$round.log; \
+		grep -E "^(Before round|ECO round)" $(@D)/eco_$$round.log; \
 		echo "eco round $$round: finished in $$(( $$(date +%s) - start )) s"; \
-		input=$(@D)/round$$round.odb; \
 		if grep -q "no repair needed" $(@D)/eco_$$round.log; then break; fi; \
+		input=$(@D)/round$$round.odb; \
 	done; \
 	cp $$input $(FINAL_DB); cp $${input%.odb}.def $(FINAL_DEF)
-	$(call timed,$(OPENROAD_RUN) flow/extract.tcl,extract)
+	$(call timed,$(call EXTRACT,$(FINAL_DB),$(@D)/final),extract)
 
 $(BUILD_DIR)/stamps/gds: $(FINAL_DEF) FORCE
 	$(call stamp,$(FINAL_DEF) flow/gds.py $(STREAM_LEFS) $(STREAM_GDS))

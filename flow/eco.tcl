@@ -2,7 +2,6 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_trunk.tcl
-source [file dirname [info script]]/reserved_fill.tcl
 set output $build/eco
 set reports $output/reports
 file mkdir $reports
@@ -25,21 +24,11 @@ set block [ord::get_db_block]
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# Time the block on extracted wires
+# Time the block on the extracted wires
 # The repair sees the reserved tracks filled, as the chip's router may leave
-# them. The fill is taken away again before anything is routed or written.
-# Returns the number of slew and capacitance misses and the worst setup and
-# hold slack.
-proc extract_and_report {label} {
-    global platform output block
-    set fill [fill::add $block]
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    fill::remove $fill
-    write_spef $output/filled.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $output/filled.spef
-    }
+# them. Returns the number of slew and capacitance misses and the worst
+# setup and hold slack.
+proc timing_summary {label} {
     # Fanout is not counted: the constraints set no fanout limit, and the
     # count stopped the session with signal 11 in sta::CheckFanouts.
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -67,18 +56,38 @@ proc snapshot {block} {
     return [list $cells $nets]
 }
 
+# Record each routed net's guides
+proc guide_snapshot {block} {
+    set guides {}
+    foreach net [$block getNets] {
+        if {[$net getWire] eq "NULL" || [$net getWire] eq ""} {
+            continue
+        }
+        set boxes {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend boxes [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        dict set guides [$net getName] [lsort $boxes]
+    }
+    return $guides
+}
+
 # Repair until the extracted wires show no miss
 # A round repairs with a margin, lets only new and resized cells move, and
 # routes again only the nets whose pins changed or moved. Every other wire
 # stays as routed, so the repair is judged on the wires that will be built.
-lassign [extract_and_report "Before round $round"] electrical setup hold
+# Read the wires extracted from the same database in a session before
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+lassign [timing_summary "Before round $round"] electrical setup hold
 if {$electrical == 0 && $setup >= 0 && $hold >= 0} {
     puts "ECO round $round: no repair needed"
-    write_db $output/round$round.odb
-    write_def $output/round$round.def
     exit
 }
 lassign [snapshot $block] cells_before nets_before
+set guides_before [guide_snapshot $block]
 
 # Repair slew, capacitance and fanout, then setup and hold
 remove_fillers
@@ -105,17 +114,26 @@ foreach inst $locked {
 check_placement -verbose
 global_route -end_incremental -resistance_aware
 
-# Clear the wires of every net whose pins changed or moved
+# Clear the wires of every net whose pins or guides changed
+# The incremental global route clears the wires of the nets it was told of,
+# but also gives new guides to neighbours whose wires it keeps, and the
+# router then finds pins that those wires no longer reach.
 lassign [snapshot $block] cells_after nets_after
+set guides_after [guide_snapshot $block]
 set moved {}
 dict for {name state} $cells_after {
     if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
         dict set moved $name 1
     }
 }
+set trunk [trunk::nets $block {core_clk mgmt_clk}]
+set held {}
+foreach net $trunk {
+    dict set held $net 1
+}
 set cleared 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getWire] eq ""} {
+    if {[$net isSpecial] || [dict exists $held $net] || [$net getWire] eq "NULL" || [$net getWire] eq ""} {
         continue
     }
     set changed [expr {![dict exists $nets_before [$net getName]]
@@ -126,15 +144,18 @@ foreach net [$block getNets] {
             break
         }
     }
+    if {![dict exists $guides_before [$net getName]] || ![dict exists $guides_after [$net getName]]
+        || [dict get $guides_before [$net getName]] ne [dict get $guides_after [$net getName]]} {
+        set changed 1
+    }
     if {$changed} {
         odb::dbWire_destroy [$net getWire]
         incr cleared
     }
 }
-puts "ECO round $round: [dict size $moved] cells new, resized or moved, wires of $cleared nets cleared"
+puts "ECO round $round: [dict size $moved] cells new, resized or moved, [expr {[dict size $guides_before] - [dict size $guides_after]}] wires cleared by the global route, $cleared more cleared"
 
 # Route the cleared nets around the held clock trunk
-set trunk [trunk::nets $block {core_clk mgmt_clk}]
 trunk::hold $block $trunk
 trunk::clear_access_points $block
 detailed_route -output_drc $reports/route_drc_$round.rpt -drc_report_iter_step 5 -verbose 1
@@ -143,14 +164,8 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
-# Save before extraction, which drops the router's patches
+# Save the round for the next extraction
 write_db $output/round$round.odb
 write_def $output/round$round.def
 puts "ECO round $round written to $output/round$round.odb"
-extract_and_report "After round $round"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_$round.txt
-report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $reports/setup_$round.txt
-report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded \
-    -digits 1 > $reports/hold_$round.txt
 report_design_area
