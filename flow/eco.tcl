@@ -126,6 +126,53 @@ dict for {name state} $cells_after {
         dict set moved $name 1
     }
 }
+# Count the cells beside a new, resized or moved cell as moved too
+# Their pins' access points change with the new neighbour, and a kept wire
+# onto such a pin stopped the router with DRT-1231 (a pin without access
+# point). Cells are found through bins of 5 um.
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {5 * $dbu}]
+set halo [expr {2 * $dbu}]
+set bins {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+        dict lappend bins "$x [expr {[$box yMin] / $bin}]" $inst
+    }
+}
+set neighbours {}
+foreach name [dict keys $moved] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $inst eq ""} {
+        continue
+    }
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] - $halo}]
+    set right [expr {[$box xMax] + $halo}]
+    set bottom [expr {[$box yMin] - $halo}]
+    set top [expr {[$box yMax] + $halo}]
+    for {set x [expr {$left / $bin}]} {$x <= $right / $bin} {incr x} {
+        for {set y [expr {$bottom / $bin - 1}]} {$y <= $top / $bin} {incr y} {
+            if {![dict exists $bins "$x $y"]} {
+                continue
+            }
+            foreach other [dict get $bins "$x $y"] {
+                if {[[$other getMaster] isBlock]} {
+                    continue
+                }
+                set other_box [$other getBBox]
+                if {[$other_box xMax] >= $left && [$other_box xMin] <= $right
+                    && [$other_box yMax] >= $bottom && [$other_box yMin] <= $top} {
+                    dict set neighbours [$other getName] 1
+                }
+            }
+        }
+    }
+}
+foreach name [dict keys $neighbours] {
+    dict set moved $name 1
+}
+
 set trunk [trunk::nets $block {core_clk mgmt_clk}]
 set held {}
 foreach net $trunk {
@@ -153,7 +200,7 @@ foreach net [$block getNets] {
         incr cleared
     }
 }
-puts "ECO round $round: [dict size $moved] cells new, resized or moved, [expr {[dict size $guides_before] - [dict size $guides_after]}] wires cleared by the global route, $cleared more cleared"
+puts "ECO round $round: [dict size $moved] cells new, resized, moved or beside them, [expr {[dict size $guides_before] - [dict size $guides_after]}] wires cleared by the global route, $cleared more cleared"
 
 # Route the cleared nets around the held clock trunk
 trunk::hold $block $trunk
