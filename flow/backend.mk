@@ -78,12 +78,19 @@ $(FINAL_DB) $(FINAL_DEF) &: $(BUILD_DIR)/stamps/eco
 		start=$$(date +%s); \
 		if ! $(call EXTRACT,$$input,$(@D)/input_$$round) > $(@D)/extract_$$round.log 2>&1; then \
 			tail -n 20 $(@D)/extract_$$round.log; echo "eco round $$round: extraction failed"; exit 1; fi; \
-		if ! ECO_ROUND=$$round ECO_INPUT=$$input ECO_SPEF=$(@D)/input_$${round}_filled.spef \
-			timeout $(ROUTE_TIME_LIMIT) $(OPENROAD_ROUTE) flow/eco.tcl > $(@D)/eco_$$round.log 2>&1; then \
-			tail -n 20 $(@D)/eco_$$round.log; echo "eco round $$round: failed"; exit 1; fi; \
-		grep -E "^(Before round|ECO round)" $(@D)/eco_$$round.log; \
+		log=$(@D)/eco_$$round.log; pins=""; \
+		until ECO_ROUND=$$round ECO_INPUT=$$input ECO_SPEF=$(@D)/input_$${round}_filled.spef \
+			ECO_CLEAR_PINS="$$pins" timeout $(ROUTE_TIME_LIMIT) $(OPENROAD_ROUTE) flow/eco.tcl > $$log 2>&1; do \
+			stopped=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log); \
+			if [ -z "$$stopped" ] || [ $$(echo $$pins | wc -w) -ge 20 ]; then \
+				tail -n 20 $$log; echo "eco round $$round: failed"; exit 1; fi; \
+			echo "eco round $$round: the router found no access point on $$stopped, routing again"; \
+			grep -E "^(Before round|ECO round)" $$log; \
+			pins="$$pins $$stopped"; input=$(@D)/round$${round}_cleared.odb; log=$(@D)/eco_$${round}_again.log; \
+		done; \
+		grep -E "^(Before round|ECO round)" $$log; \
 		echo "eco round $$round: finished in $$(( $$(date +%s) - start )) s"; \
-		if grep -q "no repair needed" $(@D)/eco_$$round.log; then break; fi; \
+		if grep -q "no repair needed" $$log; then break; fi; \
 		input=$(@D)/round$$round.odb; \
 	done; \
 	cp $$input $(FINAL_DB); cp $${input%.odb}.def $(FINAL_DEF)

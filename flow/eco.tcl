@@ -73,134 +73,160 @@ proc guide_snapshot {block} {
     return $guides
 }
 
-# Repair until the extracted wires show no miss
-# A round repairs with a margin, lets only new and resized cells move, and
-# routes again only the nets whose pins changed or moved. Every other wire
-# stays as routed, so the repair is judged on the wires that will be built.
-# Read the wires extracted from the same database in a session before
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_SPEF)
-}
-lassign [timing_summary "Before round $round"] electrical setup hold
-if {$electrical == 0 && $setup >= 0 && $hold >= 0} {
-    puts "ECO round $round: no repair needed"
-    exit
-}
-lassign [snapshot $block] cells_before nets_before
-set guides_before [guide_snapshot $block]
+# Repair, unless this session only routes a round again
+# A round whose router stopped on a pin without access point is routed again
+# from the database saved just before, with the wires of that pin's net
+# cleared as well.
+if {![info exists ::env(ECO_CLEAR_PINS)] || [string trim $::env(ECO_CLEAR_PINS)] eq ""} {
+    # Repair until the extracted wires show no miss
+    # A round repairs with a margin, lets only new and resized cells move, and
+    # routes again only the nets whose pins changed or moved. Every other wire
+    # stays as routed, so the repair is judged on the wires that will be built.
+    # Read the wires extracted from the same database in a session before
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
+    lassign [timing_summary "Before round $round"] electrical setup hold
+    if {$electrical == 0 && $setup >= 0 && $hold >= 0} {
+        puts "ECO round $round: no repair needed"
+        exit
+    }
+    lassign [snapshot $block] cells_before nets_before
+    set guides_before [guide_snapshot $block]
 
-# Repair slew, capacitance and fanout, then setup and hold
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -max_utilization 70
+    # Repair slew, capacitance and fanout, then setup and hold
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -max_utilization 70
 
-# Legalize with every unchanged cell locked
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name]
-        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    # Legalize with every unchanged cell locked
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name]
+            && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_route -end_incremental -resistance_aware
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_route -end_incremental -resistance_aware
 
-# Clear the wires of every net whose pins or guides changed
-# The incremental global route clears the wires of the nets it was told of,
-# but also gives new guides to neighbours whose wires it keeps, and the
-# router then finds pins that those wires no longer reach.
-lassign [snapshot $block] cells_after nets_after
-set guides_after [guide_snapshot $block]
-set moved {}
-dict for {name state} $cells_after {
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
-        dict set moved $name 1
+    # Clear the wires of every net whose pins or guides changed
+    # The incremental global route clears the wires of the nets it was told of,
+    # but also gives new guides to neighbours whose wires it keeps, and the
+    # router then finds pins that those wires no longer reach.
+    lassign [snapshot $block] cells_after nets_after
+    set guides_after [guide_snapshot $block]
+    set moved {}
+    dict for {name state} $cells_after {
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+            dict set moved $name 1
+        }
     }
-}
-# Count the cells beside a new, resized or moved cell as moved too
-# Their pins' access points change with the new neighbour, and a kept wire
-# onto such a pin stopped the router with DRT-1231 (a pin without access
-# point). Cells are found through bins of 5 um.
-set dbu [$block getDbUnitsPerMicron]
-set bin [expr {5 * $dbu}]
-set halo [expr {2 * $dbu}]
-set bins {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-        dict lappend bins "$x [expr {[$box yMin] / $bin}]" $inst
+    # Count the cells beside a new, resized or moved cell as moved too
+    # Their pins' access points change with the new neighbour, and a kept wire
+    # onto such a pin stopped the router with DRT-1231 (a pin without access
+    # point). Cells are found through bins of 5 um.
+    set dbu [$block getDbUnitsPerMicron]
+    set bin [expr {5 * $dbu}]
+    set halo [expr {2 * $dbu}]
+    set bins {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+            dict lappend bins "$x [expr {[$box yMin] / $bin}]" $inst
+        }
     }
-}
-set neighbours {}
-foreach name [dict keys $moved] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || $inst eq ""} {
-        continue
-    }
-    set box [$inst getBBox]
-    set left [expr {[$box xMin] - $halo}]
-    set right [expr {[$box xMax] + $halo}]
-    set bottom [expr {[$box yMin] - $halo}]
-    set top [expr {[$box yMax] + $halo}]
-    for {set x [expr {$left / $bin}]} {$x <= $right / $bin} {incr x} {
-        for {set y [expr {$bottom / $bin - 1}]} {$y <= $top / $bin} {incr y} {
-            if {![dict exists $bins "$x $y"]} {
-                continue
-            }
-            foreach other [dict get $bins "$x $y"] {
-                if {[[$other getMaster] isBlock]} {
+    set neighbours {}
+    foreach name [dict keys $moved] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || $inst eq ""} {
+            continue
+        }
+        set box [$inst getBBox]
+        set left [expr {[$box xMin] - $halo}]
+        set right [expr {[$box xMax] + $halo}]
+        set bottom [expr {[$box yMin] - $halo}]
+        set top [expr {[$box yMax] + $halo}]
+        for {set x [expr {$left / $bin}]} {$x <= $right / $bin} {incr x} {
+            for {set y [expr {$bottom / $bin - 1}]} {$y <= $top / $bin} {incr y} {
+                if {![dict exists $bins "$x $y"]} {
                     continue
                 }
-                set other_box [$other getBBox]
-                if {[$other_box xMax] >= $left && [$other_box xMin] <= $right
-                    && [$other_box yMax] >= $bottom && [$other_box yMin] <= $top} {
-                    dict set neighbours [$other getName] 1
+                foreach other [dict get $bins "$x $y"] {
+                    if {[[$other getMaster] isBlock]} {
+                        continue
+                    }
+                    set other_box [$other getBBox]
+                    if {[$other_box xMax] >= $left && [$other_box xMin] <= $right
+                        && [$other_box yMax] >= $bottom && [$other_box yMin] <= $top} {
+                        dict set neighbours [$other getName] 1
+                    }
                 }
             }
         }
     }
-}
-foreach name [dict keys $neighbours] {
-    dict set moved $name 1
-}
-
-set trunk [trunk::nets $block {core_clk mgmt_clk}]
-set held {}
-foreach net $trunk {
-    dict set held $net 1
-}
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $held $net] || [$net getWire] eq "NULL" || [$net getWire] eq ""} {
-        continue
+    foreach name [dict keys $neighbours] {
+        dict set moved $name 1
     }
-    set changed [expr {![dict exists $nets_before [$net getName]]
-        || [dict get $nets_before [$net getName]] ne [dict get $nets_after [$net getName]]}]
-    foreach iterm [$net getITerms] {
-        if {[dict exists $moved [[$iterm getInst] getName]]} {
+
+    set trunk [trunk::nets $block {core_clk mgmt_clk}]
+    set held {}
+    foreach net $trunk {
+        dict set held $net 1
+    }
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $held $net] || [$net getWire] eq "NULL" || [$net getWire] eq ""} {
+            continue
+        }
+        set changed [expr {![dict exists $nets_before [$net getName]]
+            || [dict get $nets_before [$net getName]] ne [dict get $nets_after [$net getName]]}]
+        foreach iterm [$net getITerms] {
+            if {[dict exists $moved [[$iterm getInst] getName]]} {
+                set changed 1
+                break
+            }
+        }
+        if {![dict exists $guides_before [$net getName]] || ![dict exists $guides_after [$net getName]]
+            || [dict get $guides_before [$net getName]] ne [dict get $guides_after [$net getName]]} {
             set changed 1
-            break
+        }
+        if {$changed} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
         }
     }
-    if {![dict exists $guides_before [$net getName]] || ![dict exists $guides_after [$net getName]]
-        || [dict get $guides_before [$net getName]] ne [dict get $guides_after [$net getName]]} {
-        set changed 1
+    puts "ECO round $round: [dict size $moved] cells new, resized, moved or beside them, [expr {[dict size $guides_before] - [dict size $guides_after]}] wires cleared by the global route, $cleared more cleared"
+
+    # Save the cleared block for a second routing session
+    write_db $output/round${round}_cleared.odb
+} else {
+    set trunk [trunk::nets $block {core_clk mgmt_clk}]
+    foreach name [split [string trim $::env(ECO_CLEAR_PINS)]] {
+        if {$name eq ""} {
+            continue
+        }
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            error "ECO round $round: no pin $name"
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && $net ne "" && [$net getWire] ne "NULL" && [$net getWire] ne ""} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "ECO round $round: wires of [$net getName] cleared for $name"
     }
-    if {$changed} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-    }
+    write_db $output/round${round}_cleared.odb
 }
-puts "ECO round $round: [dict size $moved] cells new, resized, moved or beside them, [expr {[dict size $guides_before] - [dict size $guides_after]}] wires cleared by the global route, $cleared more cleared"
 
 # Route the cleared nets around the held clock trunk
 trunk::hold $block $trunk
