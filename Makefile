@@ -95,19 +95,21 @@ check-floorplan-fault: $(PLACE_DB)
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
-# Full run from a clean checkout: layout, the flow's own closing timing, the
-# sign-off command, hand-off views, sign-off timing with the reserved tracks
-# filled, then the project's own scripts. Each part
-# runs even when an earlier one fails, and the target fails if any did. Give
+# Full run from a clean checkout: layout, then side by side the sign-off
+# command and the flow's own closing timing, the hand-off views, sign-off
+# timing with the reserved tracks filled and the project's own scripts. Each
+# part runs even when another fails, and the target fails if any did. Give
 # SIGNOFF_FLAGS=--record to add the run to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 6
 signoff: $(GDS_FILE)
 	@status=0; \
-	$(MAKE) --no-print-directory closing-timing sram-clock-report || status=1; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory filled-timing || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory handoff-views || status=1; \
+	echo "signoff: sign-off command started, log in $(BUILD_DIR)/signoff_run.log"; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff_run.log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory -j $(THREADS) closing-timing sram-clock-report handoff filled-timing checks || status=1; \
+	wait $$run || status=1; \
+	tail -n 3 $(BUILD_DIR)/signoff_run.log; \
 	echo "signoff: own scripts and hand-off done, exit $$status"; \
 	exit $$status
 
