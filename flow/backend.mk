@@ -63,7 +63,7 @@ $(ROUTE_DB) $(ROUTE_DEF) &: $(BUILD_DIR)/stamps/route
 $(BUILD_DIR)/stamps/eco: $(ROUTE_DB) FORCE
 	$(call stamp,$(ROUTE_DB) flow/setup.tcl flow/eco.tcl flow/extract.tcl flow/clock_trunk.tcl flow/reserved_fill.tcl flow/wires.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(ROUTE_THREADS))
 
-# Repair in up to three rounds until a round finds nothing to repair. Each
+# Repair in up to two rounds until a round finds nothing to repair. Each
 # round extracts its input in one session and repairs and routes in the
 # next, since extraction drops the router's patches from the wires that a
 # round keeps. The last input is then extracted empty and filled.
@@ -73,7 +73,7 @@ $(FINAL_DB) $(FINAL_DEF) &: $(BUILD_DIR)/stamps/eco
 	@mkdir -p $(@D)
 	@rm -f $(@D)/round*.odb $(@D)/round*.def
 	@input=$(ROUTE_DB); \
-	for round in 1 2 3; do \
+	for round in 1 2; do \
 		echo "eco round $$round: started, logs in $(@D)/extract_$$round.log and $(@D)/eco_$$round.log"; \
 		start=$$(date +%s); \
 		if ! $(call EXTRACT,$$input,$(@D)/input_$$round) > $(@D)/extract_$$round.log 2>&1; then \
