@@ -28,6 +28,15 @@ M6 (389 tracks) and in x on M7 (1,686 tracks). Each is open in the LEF
 abstract at the layer's wire width of 0.032 um over the whole length of the
 block, and the block has no wire, via or pin on it.
 
+Not every reserved track can take a minimum-width wire over its whole
+length. The block's 0.16 um M6 and M7 supply straps need 72 nm of spacing
+to a wire beside them, and the reserved track next to a strap leaves only
+32 nm. Along the straps 66 of the M6 tracks and 302 of the M7 tracks are
+therefore usable only where no strap runs beside them, and of the
+reserved track length as a whole about 83% on M6 and 84% on M7 can be
+routed (record *Filled reserved tracks*). Your router sees this from the
+abstract, which obstructs the straps.
+
 Placement
 ---------
 
@@ -188,8 +197,14 @@ The uncertainty is 29 ps for setup and 8 ps for hold on ``core_clk``, and
 domain inside the block, so no path between the two clocks leaves it, and
 no path runs from an input to an output without a register.
 
-The Liberty models, one for each corner, are written from the block's
-extracted wires with only that corner's cell views loaded. Each contains:
+The Liberty models come in two sets, each with one model for each corner,
+written from the block's extracted wires with only that corner's cell
+views loaded. ``exact_match_table_slow.lib`` and its typical and fast
+siblings have the reserved tracks empty, and the ``_filled`` models have a
+grounded minimum-width wire on every reserved track, as your router may
+leave them. Time your paths through the block with both sets, since your
+wires on those tracks slow the block's M6 and M7 nets beside them. Each
+model contains:
 
 * a setup and a hold constraint from every input to its clock, as one
   value at a sharp input edge, since the models have no driving cell;
@@ -284,16 +299,18 @@ view           contents
 GDS            full layout with the kit's cells merged. The SRAMs stay black
                boxes, since the kit ships no layout for them.
 LEF abstract   as in "LEF abstract" above
-Liberty        one model for each corner (SS, TT, FF), as in "Timing at the
+Liberty        one model for each corner (SS, TT, FF) with the reserved
+               tracks empty and one with them filled, as in "Timing at the
                ports"
 netlist        Verilog after scan insertion, repair and the ECO, without fill
                and tap cells
 SPEF           one file for every corner, since the kit has one set of
-               extraction rules, with the reserved tracks empty
+               extraction rules, with the reserved tracks empty, and one
+               with them filled
 SDC            ``func`` and ``shift``, as in "Timing at the ports"
 ============== ==============================================================
 
-The views that you read as text (the abstract, the three models and both
+The views that you read as text (the abstract, the six models and both
 SDC files) are also committed in ``handoff/``, each under a first line
 that says it is generated. ``make handoff-refresh`` copies them there from
 ``build/handoff/``, and every whole sign-off run fails unless they equal
@@ -342,10 +359,6 @@ Open items
 
 * The block is not signed off. The slew of 22 data pins exceeds 320 ps at
   SS.
-* The models and the SPEF come from the block with the reserved tracks
-  empty. Your wires on those tracks add coupling to the block's M6 and M7
-  nets, which the models do not include until the filled-track timing run
-  is closed.
 * Hold constraints and setup constraints are single values at a sharp
   input edge. A slow edge from your driver is not in them.
 * Arcs through the SRAM rest on its typical view, so they are estimates at
