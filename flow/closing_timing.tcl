@@ -10,7 +10,9 @@ file mkdir $output
 # The port budgets count from the mean register clock arrival of the corner
 # loaded, so a session with several corners would move them.
 source $platform/liberty_suppressions.tcl
-file mkdir $output/liberty
+set tag $::env(TIMING_TAG)
+set copies $output/liberty/${tag}_${mode}_$corner
+file mkdir $copies
 foreach file [corner_views $corner] {
     # Read the clock gates' arcs without their condition on ENA and SE
     # With the condition, OpenSTA passes no edge through a gate whose enable
@@ -21,7 +23,7 @@ foreach file [corner_views $corner] {
         set text [read $channel]
         close $channel
         set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
-        set file $output/liberty/[file tail $file]
+        set file $copies/[file tail $file]
         set channel [open $file w]
         puts -nonewline $channel $text
         close $channel
@@ -36,7 +38,6 @@ set ::clock_tree_built 1
 read_sdc $repository/constraints/$mode.sdc
 
 # Report
-set tag $::env(TIMING_TAG)
 set prefix $output/${tag}_${mode}_$corner
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > ${prefix}_setup.txt
