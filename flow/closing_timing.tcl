@@ -37,13 +37,6 @@ read_spef $::env(TIMING_SPEF)
 set ::clock_tree_built 1
 read_sdc $repository/constraints/$mode.sdc
 
-# Hold scan enable low in the functional mode, as sign-off does
-# Scan is inserted after synthesis, and sign-off holds its enable at 0 in
-# every mode whose constraints leave it free.
-if {$mode eq "func"} {
-    set_case_analysis 0 [get_ports scan_enable]
-}
-
 # Report
 set prefix $output/${tag}_${mode}_$corner
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \

@@ -32,12 +32,10 @@ proc timing_summary {label} {
     # Fanout is not counted: the constraints set no fanout limit, and the
     # count stopped the session with signal 11 in sta::CheckFanouts.
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    set_case_analysis 0 [get_ports scan_enable]
     set setup [sta::worst_slack -max -corner slow]
     set total [sta::total_negative_slack -max -corner slow]
-    unset_case_analysis [get_ports scan_enable]
     set hold [sta::worst_slack -min -corner fast]
-    puts [format "%s, reserved tracks filled: slow corner setup (scan enable low) WNS %.1f ps, TNS %.1f ps, fast corner hold WNS %.1f ps, %d slew or capacitance misses" \
+    puts [format "%s, reserved tracks filled: slow corner setup WNS %.1f ps, TNS %.1f ps, fast corner hold WNS %.1f ps, %d slew or capacitance misses" \
         $label $setup $total $hold $electrical]
     return [list $electrical $setup $hold]
 }
@@ -100,14 +98,8 @@ if {![info exists ::env(ECO_CLEAR_PINS)] || [string trim $::env(ECO_CLEAR_PINS)]
     # Repair slew, capacitance and fanout, then setup and hold
     remove_fillers
     global_route -start_incremental
-    # Setup is repaired with scan enable held low, as sign-off times the
-    # functional mode. Left free, the scan enable tree to the management
-    # domain's flops took the worst slack, which no sign-off mode times.
-    # Hold is repaired with it free, which covers the scan inputs too.
-    set_case_analysis 0 [get_ports scan_enable]
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
-    unset_case_analysis [get_ports scan_enable]
     repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -max_utilization 70
 
     # Legalize with every unchanged cell locked
