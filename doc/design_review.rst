@@ -141,7 +141,8 @@ and test names are runs of the testbench.
      - A copy with a VSS wire on every reserved track is extracted and
        timed by the sign-off command (``make filled-timing``), and timing is
        closed on both.
-     - open, the filled-track run record misses setup at SS and hold at FF
+     - ``make filled-timing`` and ``make closing-timing``; the ECO repairs
+       on the filled extraction (record *Sign-off of the closed block*)
    * - S3
      - After a core reset the write port accepted entries that the
        required clear then erased.
@@ -193,8 +194,11 @@ and test names are runs of the testbench.
      - low
      - Open. If the trial placement shows overflow there, the seed and
        mask read data move onto the return bus, which brings the cut to
-       about 55%.
-     - congestion report of the trial placement
+       about 55%. The cut between columns 1 and 2 takes 89.6% of its free
+       M4 and M6 tracks at placement, and global routing has no overflow
+       there, so the data was not moved.
+     - cut report of the placement (``build/place/reports/cuts.txt``) and
+       the global-route congestion report of the closed block
    * - F4
      - An action update whose head read is uncorrectable writes the head
        invalid, which deletes the entry. The write port shows the

@@ -319,49 +319,45 @@ the views that it finds built.
 Figures of the current build
 ----------------------------
 
-Every figure below was measured on the routed database built by the flow
-of commit ac0faa1. Update this section whenever the routed block changes.
-
-Static IR drop and port timing come from the whole sign-off run of run
-record *Sign-off of the routed block*.
+Every figure below was measured on the routed database of the run in
+record *Sign-off of the closed block* (ECO and views of commit 3f37b83).
+Update this section whenever the routed block changes.
 
 ================================== ==================================
 figure                             value
 ================================== ==================================
-static IR drop, worst rail         2.62% (18.3 mV) at 87.2 mW
-share of the 3% left to your grid  0.38% (2.7 mV)
-setup slack, func, SS / TT / FF    +1.4 / +125.6 / +184.9 ps
-hold slack, func, SS / TT / FF     +25.6 / +15.7 / +7.3 ps
+static IR drop, worst rail         2.57% (18.0 mV) at 87.2 mW
+share of the 3% left to your grid  0.43% (3.0 mV)
+setup slack, func, SS / TT / FF    -29.0 / +112.4 / +170.8 ps
+hold slack, func, SS / TT / FF     +24.4 / +15.9 / +4.7 ps
+the same, reserved tracks filled   setup -51.9 / +94.1 / +155.7 ps,
+                                   hold +24.1 / +14.5 / +1.0 ps
+core clock skew, insertion at SS   77.5 ps, 348.0 ps from the pin
+                                   (``make check-clock``, with the
+                                   5% derate and the driving cell)
+SRAM clocks against the mean       65.2 ps before to 15.7 ps after
+register at SS                     (``make sram-clock-report``)
 ================================== ==================================
 
-Clock arrivals come from ``make integration-figures`` at commit 01360aa,
-on the parasitics that ``make handoff`` of the same commit extracted, without the OCV derate, as the models
-carry them. Insertion is the latest register, and skew is the spread over
-the 10,044 ``core_clk`` and 79 ``mgmt_clk`` registers. The SRAMs are listed
-apart.
-
-======= ============================ ============ ===========================
-corner  ``core_clk`` insertion, skew SRAM clocks  ``mgmt_clk`` insertion, skew
-======= ============================ ============ ===========================
-SS      323.0 ps, 71.9 ps            215.8-289.8  55.9 ps, 5.2 ps
-TT      252.2 ps, 61.0 ps            164.4-216.2  43.6 ps, 4.7 ps
-FF      212.1 ps, 55.6 ps            134.8-174.2  36.8 ps, 4.7 ps
-======= ============================ ============ ===========================
-
-With the 5% derate and the driving cell of the constraints, ``make
-check-clock`` gives 345.3 ps of insertion and 75.5 ps of skew at SS.
-
-The pin map comes from the same ``make integration-figures`` run, and the
-chain lengths from ``make scan-shift-routed``.
+The pin map is printed by ``make integration-figures``, and the chain
+lengths by ``make scan-shift-routed``. The clock arrivals at each corner
+for your clock balancing are printed by ``make integration-figures`` too,
+without the OCV derate, as the models carry them.
 
 Open items
 ----------
 
-* The block is not signed off. The slew of 22 data pins exceeds 320 ps at
-  SS.
+* The block is not signed off. Setup at SS misses by 29.0 ps (51.9 ps
+  with the reserved tracks filled) on the paths from ``scan_enable`` to
+  the management domain's flops. Your scan enable must reach the block
+  with the 381 ps budget of the constraints.
+* Two clock trunk nets keep an M2 wire of about 1.2 um between a clock
+  gate and the buffer beside it, beyond the 1 um of pin access.
+* Along the supply straps 66 reserved M6 tracks and 302 reserved M7
+  tracks can't take a minimum-width wire (see "Outline and grid").
 * Hold constraints and setup constraints are single values at a sharp
   input edge. A slow edge from your driver is not in them.
 * Arcs through the SRAM rest on its typical view, so they are estimates at
   every corner.
-* The IR drop leaves little of the 3% for your grid, and the SRAM power in
-  it is an estimate, since the macros carry no power data.
+* The SRAM power in the IR drop is an estimate, since the macros carry no
+  power data.

@@ -45,9 +45,51 @@ With windows of 1 um those pins' windows touched. Halving the windows
 separates them, and a second pass that opens only the windows of the
 stray nets keeps a net out of the windows of other trunk pins.
 
-``flow/route.tcl`` now routes the trunk alone with 0.5 um windows, reroutes
-the stray nets in up to two passes, holds the trunk as special wiring and
-routes the logic round it. A second router run in one session, with nets
-held as special wiring, crashed while it wrote its pin access points over
-the stored ones (signal 11 in ``dbITerm::setAccessPoint``). The stored
-points are cleared before each run since.
+The flow now routes the trunk alone in four sessions
+(``flow/route_trunk.tcl``): the whole trunk with 0.5 um windows, the
+stray nets again with their own 0.5 um windows twice, and the last ones
+with windows of 0.25 um. ``flow/route.tcl`` then holds the trunk as special
+wiring and routes the logic round it, and the ECO holds it the same way.
+
+===================================  ===============================
+pass (clean build, commit bbe2c7d)   trunk nets below M6 beyond pin
+                                     access
+===================================  ===============================
+trunk alone, 0.5 um windows          119
+second pass, own windows             27
+third pass, own windows              14
+fourth pass, 0.25 um windows         2
+after the logic route and the ECO    2 (``make check-manufacturing``)
+===================================  ===============================
+
+.. code-block:: text
+
+   FAIL  clock trunk layers     21158 shapes below M6, 21156 of them pin access,
+         2 outside in 2 nets (g_block\[2\].u_block.u_compare.compare_clk (1),
+         g_block\[1\].u_block.g_segment_delay\[1\].delay_clk_split1 (1))
+   PASS  padding                43977 padded cells, 0 without a free site beside them
+   PASS  reserved tracks        61102 M6 and M7 shapes, 0 on a reserved track
+
+Each of the two is an M2 wire of about 1.2 um from a clock gate's GCLK pin
+to the input of the buffer beside it, 1.04 and 1.13 um from the nearer
+pin. The two pins stand about 1.1 um apart, and the router joined them on
+M2 across the obstruction between their windows, which it treats as a
+cost near a pin rather than a wall. The item stays open with this figure.
+
+Problems met on the way, each mended in the flow:
+
+* The router keeps its view of the design from its first run in a session
+  (``TritonRoute::initDesign`` returns early): a second pass in the same
+  session routed held nets and did not see the new obstructions, and left
+  113 stray nets where a fresh session left 27. Every pass runs in a
+  session of its own.
+* The router writes the special shapes of a held net back as a wire of
+  that net. The held net's own wire, detached before the run, is attached
+  again in place of that copy.
+* A router run on a database with stored pin access points, with some nets
+  held as special wiring, crashed while it wrote its points over the
+  stored ones (signal 11 in ``dbITerm::setAccessPoint``). The stored
+  points are cleared before each run.
+* Restoring the guides of the nets set aside in reverse order made the
+  router reject them (DRT-0218, guide not connected). They are made again
+  in the order that the block lists them.

@@ -35,7 +35,13 @@ one round, wires of nets with changed pins cleared      0 nets cleared: ``global
                                                        wires; the router reported thousands of
                                                        "pin not visited" and stopped with
                                                        signal 11
-one round, wires of nets with changed pins or guides    @@ECO_TRIAL@@
+one round, wires of nets with changed pins or guides    the router stopped on DRT-1231 (a flop's
+                                                       pin without access point); cells
+                                                       beside each changed cell now count as
+                                                       changed, and a round that still stops
+                                                       is routed again with that pin's net
+                                                       cleared, which the clean build needed
+                                                       once
 cleared
 =====================================================  =========================================
 
@@ -43,3 +49,20 @@ Within one session the detailed router keeps its view of the design from
 its first run: a second run does not see nets made special or obstructions
 added in between (``TritonRoute::initDesign`` returns early). The trunk
 passes and the ECO rounds therefore each run in a session of their own.
+
+On the clean build (record *Sign-off of the closed block*) the two rounds
+read, with the reserved tracks filled and scan enable held low:
+
+.. code-block:: text
+
+   Before round 1, reserved tracks filled: slow corner setup (scan enable low) WNS -100.1 ps, TNS -1392.7 ps, fast corner hold WNS -1.5 ps, 41 slew or capacitance misses
+   ECO round 1: 9465 cells new, resized, moved or beside them, 356 wires cleared by the global route, 12741 more cleared
+   Before round 2, reserved tracks filled: slow corner setup (scan enable low) WNS -17.4 ps, TNS -117.9 ps, fast corner hold WNS -9.5 ps, 9 slew or capacitance misses
+   ECO round 2: 2661 cells new, resized, moved or beside them, 67 wires cleared by the global route, 4186 more cleared
+   eco round 2: the router found no access point on g_block\[3\].u_block.segment\[41\]$_SDFF_PP0_/SI, routing again
+
+Holding scan enable low was a mistake: sign-off times the functional mode
+with it free, and the paths from it to the management domain were left at
+-29.0 ps (empty) and -51.9 ps (filled). Commit 41b33f8 repairs with it
+free again; that version of the ECO has not been run end to end. The slew
+misses are gone: the worst slew at SS is 314.4 ps against 320 ps.

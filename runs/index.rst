@@ -128,9 +128,36 @@ record gives the kit deck's result.
      - --
      - not run on the copy
      - --
+   * - clock trunk routed alone (trials)
+     - dd3a8a5 to bbe2c7d, global route of ac0faa1
+     - trunk only, then the logic round it
+     - --
+     - --
+     - --
+     - --
+     - 0 (router)
+     - --
+   * - ECO rounds on the filled extraction (trial)
+     - 7b57f6f to 9ae17a8, trial route of ``build/v3``
+     - ECO round 1
+     - -75.9 filled, before the round
+     - -4.690 filled
+     - -2.1 filled
+     - --
+     - stopped on DRT-1231
+     - --
+   * - closed block, clean build
+     - bbe2c7d to routing, ECO and sign-off of 3f37b83
+     - GDS, hand-off views and the whole sign-off
+     - -29.0 (+16.0 with scan enable low)
+     - -1.663
+     - +4.7
+     - 0
+     - 301 router markers, 28 DRC
+     - 9,848 (52.3% utilization)
 
 ``runs/signoff.csv`` holds the main figures of the whole sign-off run of
-record *Sign-off of the routed block*, written by ``signoff run
+record *Sign-off of the closed block*, written by ``signoff run
 --record``. Later runs are compared with it.
 
 Records:
@@ -147,3 +174,7 @@ Records:
 * *Sign-off of the routed block*
 * *Reset tests*
 * *Filled reserved tracks*
+* *Clock trunk layers*
+* *Flow timing against sign-off*
+* *ECO in rounds on the filled extraction*
+* *Sign-off of the closed block*

@@ -20,43 +20,66 @@ the signal layers M2 to M7 only: eight SRAMs (black boxes, dark with
 their supply grid) against the south edge, the logic columns between
 them and the north band above.*
 
+![Clock nets](doc/images/clock.png)
+
+*The clock nets alone, drawn by `make clock-picture` from the routed
+database: the trunk from each clock pin to the last buffer level on M6
+and M7 in red, trunk pin access below M6 in orange, and the leaf nets to
+the registers, clock gates and SRAMs in blue.*
+
 ## Status
 
-The block is routed and taken to GDS, the hand-off views are built, and
-the whole sign-off has been run on it. It is not signed off. The whole
-run gave SIGNOFF FAIL with 26 checks passing and two failing:
-`constrained` (the reset pins in shift mode), which commit 219ac29 mended
-and a second run of the timing group passed, and `electrical`, the slew
-of 22 data pins at SS, which stands in `signoff/pending`. Setup and hold
-are met in both modes at SS, TT and FF on the sign-off command's own
-extraction, and DRC, LVS, routing, IR drop, power, gate-level simulation,
-equivalence and crossings pass. Of the project's own scripts, the clock
-trunk layers of the manufacturability check fail (see Open items).
+The block is routed, streamed to GDS, its hand-off views are built and
+checked, and the whole sign-off has been run on it. It is not signed off.
+The whole run gave SIGNOFF FAIL with 25 checks passing and four failing:
+`slack`, setup at SS in the functional mode (-29.0 ps, every miss on the
+paths from `scan_enable` to the management domain's flops), `routing` and
+`drc`, spacing markers where the logic meets the clock trunk held during
+routing, and `electrical`, only because two slew rows stood in
+`signoff/pending` after the slew misses were gone. The clock trunk keeps
+two nets below M6 beyond pin access (from 257). Everything else passes:
+hold in both modes at every corner, setup in the scan mode and at TT and
+FF, LVS, IR drop, power, gate-level simulation, equivalence, crossings,
+the bench, coverage and mutants.
 
-The figures below come from the whole `signoff run` on the build of
-commit ac0faa1 (run record "Sign-off of the routed block"), the timing
-group run again after commit 219ac29, and `make checks` on the same
-routed database.
+The figures below come from `make signoff SIGNOFF_FLAGS=--record` in a
+clean checkout with an empty build folder, at 4 threads up to placement
+and 8 from global routing on. The run started at commit bbe2c7d and
+stopped twice in the ECO stage, on a fanout count and on a pin without
+access point; each time the ECO was mended and `make signoff` ran on in
+the same checkout, with the ECO, the views and the sign-off run of commit
+3f37b83 in the end. Commit 41b33f8 then changed the ECO to repair setup
+with scan enable free, as sign-off times it; that flow has not been run
+end to end. Every stage before the
+ECO was reused by its content stamp, since no input of those stages
+changed. The run record "Sign-off of the closed block" gives the tool
+lines.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| standard cells at `NUM_BLOCKS` = 8 | about 50,000 | 48,975 synthesized, 61,272 placed and routed (clock tree, repair, port and hold buffers) | sign-off |
+| standard cells at `NUM_BLOCKS` = 8 | about 50,000 (ceiling 100,000 synthesized) | 48,975 synthesized, 61,576 placed and routed | sign-off |
+| die area (outline at RTL freeze) | at most 42,983 um2 | 42,982 um2, 431.616 x 99.584 um | sign-off, goals |
 | lookups per us (testbench workload) | at least 980 | 984.8 | sign-off, bench |
 | latency | at most 9 cycles | 7 | testbench, every result |
-| setup slack at SS, TT, FF, func | met | +1.4, +125.6, +184.9 ps | sign-off |
-| hold slack at SS, TT, FF, func | met | +25.6, +15.7, +7.3 ps | sign-off |
-| setup and hold slack, shift (SS, TT, FF) | met | setup +502.6, +623.0, +689.5 ps, hold +25.6, +15.7, +7.3 ps | sign-off timing group after commit 219ac29 |
-| global route overflow, router violations, DRC | 0 | 0, 0, 0 (41,255 markers in rules that stock blocks break too) | flow logs, sign-off |
-| static IR drop | 3% per rail | 2.62% (18.3 mV), 87.2 mW with 3.5 mW per SRAM | sign-off, workload activity |
-| core clock skew, insertion at SS | 80 ps, 350 ps | 75.5 ps, 345.3 ps from the pin (68.2 ps skew in the sign-off figures) | `make check-clock` on extracted wires |
-| SLVT share | at most 32% | 2.03% (1,246 of 61,272 cells) | `make check-cells` |
-| utilization | 50% at RTL freeze | 49.1% placed, 52.2% routed | `make check-floorplan`, sign-off |
-| manufacturability rules on the routed block | clean | padding and reserved tracks clean; 373 clock trunk shapes below M6 outside pin access | `make check-manufacturing` |
-| slew, capacitance, fanout | Liberty and SDC limits | 22 pins over 320 ps at SS, clean at TT and FF | sign-off |
+| setup slack, func, SS / TT / FF | met | -29.0 / +112.4 / +170.8 ps (+16.0 ps at SS with scan enable held low) | sign-off; `make closing-timing` |
+| hold slack, func, SS / TT / FF | met | +24.4 / +15.9 / +4.7 ps | sign-off |
+| setup and hold slack, shift, SS / TT / FF | met | setup +507.7 / +627.9 / +692.8 ps, hold +24.4 / +15.9 / +4.7 ps | sign-off |
+| the same with the reserved tracks filled | met | func setup -51.9 / +94.1 / +155.7 ps, hold +24.1 / +14.5 / +1.0 ps; shift setup +469.3 / +599.8 / +672.3 ps | `make filled-timing` (sign-off command, filled copy) |
+| flow timing against sign-off | same figures | equal to 0.1 ps in every mode and corner | `make closing-timing`, record "Flow timing against sign-off" |
+| slew, capacitance, fanout | Liberty and SDC limits | met, worst slew 314.4 ps against 320 ps at SS | sign-off |
+| global route overflow, router markers, DRC | 0 | 0 overflow; 301 router markers and 28 DRC violations, all where the logic meets the held clock trunk | flow log, sign-off |
+| static IR drop | 3% per rail | 2.57% (18.0 mV), 87.2 mW with 3.5 mW per SRAM | sign-off, workload activity |
+| core clock skew, insertion at SS | 80 ps, 350 ps | 77.5 ps, 348.0 ps from the pin (70.1 ps skew in the sign-off figures) | `make check-clock` on extracted wires |
+| SRAM clocks against the mean register | window in the specification | 65.2 ps before to 15.7 ps after, each SRAM with positive setup and hold slack | `make sram-clock-report` |
+| SLVT share | at most 32% | 2.74% (1,690 of 61,576 cells) | `make check-cells` |
+| utilization | 50% at RTL freeze | 49.1% placed, 52.3% routed | `make check-floorplan`, sign-off |
+| clock trunk on M6 and M7 apart from pin access | 0 shapes beyond 1 um of a pin | 2 shapes in 2 nets (373 in 257 nets before) | `make check-manufacturing` |
+| padding, reserved tracks | clean | clean: 43,977 padded cells, 61,102 M6 and M7 shapes, none on a reserved track | `make check-manufacturing` |
 | scan shift through every chain | every chain shifts | 8 chains of 79 to 1,435 flops, 10,123 flops, no mismatch | `make scan-shift-routed` |
-| mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | sign-off |
+| mutants caught | 85% of 30, 70% of 20 control | 100%, 100% | sign-off |
 | line and branch coverage | 90% | 99.47%, 99.06% | sign-off |
-| east-west wires at the worst macro-pair cut | under 60% of free tracks | 89.6% (column 1 to 2, at placement) | placement cut report |
+| east-west wires at the worst macro-pair cut | under 60% of free tracks | 89.6% (column 1 to 2, at placement), no global-route overflow | placement cut report |
+| CI time | about 20 minutes | 17.1 minutes at 4 threads (15 passed, 0 failed) | `.ci/run` on a clean clone of f17deec |
 
 Every figure names its run. The run records in `runs/` give the tool
 lines behind them.
@@ -73,12 +96,15 @@ the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with
 |---|---|
 | `make ci` | the landing checks below; this is the test command |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage into `build/` |
-| `make clock`, `make global-route`, `make route`, `make eco`, `make gds` | clock trees, routing, the timing ECO on extracted wires and the GDS |
-| `make handoff` | GDS, LEF abstract, Liberty for each corner, netlist, SPEF and SDC into `build/handoff/`, then the abstract and model checks with their fault cases |
+| `make clock`, `make global-route`, `make route`, `make eco`, `make gds` | clock trees, routing (the clock trunk alone first, then the logic round it), the timing ECO on the extraction with the reserved tracks filled, and the GDS |
+| `make closing-timing` | each mode and corner timed in a session of its own on the flow's extraction, with the reserved tracks empty and filled, as the sign-off command times them |
+| `make sram-clock-report` | each SRAM's clock arrival against the mean register, with the slack of its paths |
+| `make picture`, `make clock-picture` | the routed layout and the clock nets alone, as in `doc/images/` |
+| `make handoff` | GDS, LEF abstract, Liberty for each corner with the reserved tracks empty and filled, netlist, SPEF (empty and filled) and SDC into `build/handoff/`, then the abstract and model checks with their fault cases |
 | `make handoff-refresh` | copies the abstract, the models and the SDC from `build/handoff/` into `handoff/`, which the sign-off run compares with the views it finds built |
 | `make check-abstract`, `make check-timing-model` | the abstract against the routed database, and each corner's model against the block's own timing |
 | `make integration-figures` | the pin map and each corner's clock arrivals quoted in the integration notes |
-| `make signoff` | everything above from a clean checkout, then `signoff run` on the whole block, the hand-off views and `make checks` |
+| `make signoff` | the layout from a clean checkout, then `signoff run` on the whole block beside the closing timing, the hand-off views and their checks, the filled-track timing and `make checks` |
 | `make checks` | the project's own scripts on the routed block, each with its fault cases: SLVT share, manufacturability rules, clock skew and insertion delay, scan shift, four-state reset |
 | `make filled`, `make filled-timing` | a copy of the routed block with every reserved M6 and M7 track filled, and the sign-off command's timing on it in `build/signoff/filled/` |
 | `make check-floorplan`, `make check-place` | the placed design against the floorplan, utilization, scan and constraint targets |
@@ -134,24 +160,38 @@ The outline at RTL freeze is die 431.616 x 99.584 um (42,982 um2), core
 
 ## Open items
 
-- Slew at SS: 22 data pins exceed the Liberty limit of 320 ps (worst
-  380 ps) on wires that the ECO's reroute lengthened. A second ECO round
-  is the next step (`signoff/pending`).
-- Clock trunk layers: 373 trunk shapes below M6 lie more than 1 um from a
-  pin, in 257 trunk nets, most of them jogs of up to 1.5 um where the
-  router reaches a pin around the reserved M6 and M7 tracks. The
-  manufacturability check's fault target fails with it, because its clock
-  case needs a clean trunk.
+- Setup at SS in the functional mode: -29.0 ps (74 endpoints) on the
+  paths from `scan_enable` to the management domain's SE pins, -51.9 ps
+  with the reserved tracks filled. The last ECO rounds repaired setup with
+  scan enable held low; commit 41b33f8 repairs with it free, which the
+  next `make signoff` will show (`signoff/pending`).
+- Router markers and DRC: 301 spacing markers from the router check and 28
+  deck violations where the logic was routed round the clock trunk held as
+  special wiring. A last router pass with the trunk released is the next
+  step (`signoff/pending`).
+- Clock trunk layers: 2 trunk nets keep an M2 wire of about 1.2 um between
+  a clock gate and the buffer beside it, beyond the 1 um of pin access
+  (run record "Clock trunk layers"). The manufacturability check's fault
+  target fails with it, because its clock case needs a clean trunk.
+- The reserved track beside each 0.16 um M6 or M7 supply strap cannot take
+  a minimum-width wire along the strap (72 nm of spacing needed, 32 nm
+  left): 66 of 389 M6 tracks and 302 of 1,686 M7 tracks (integration
+  notes, "Outline and grid"). Straps of at most 0.08 um would free them.
 - The cut between logic columns 1 and 2 uses 89.6% of its free M4 and M6
   tracks at placement, over the aim of 60%. Global routing has no
   overflow there.
-- The SRAMs are clocked from 58 ps before to 17 ps after the mean
-  register, not the intended 40 ps before.
-- Filled reserved tracks (design review, S2): on a copy of the routed
-  block with a VSS wire on every reserved M6 and M7 track, setup at SS
-  misses by 70.3 ps and hold at FF by 0.6 ps (run record "Filled reserved
-  tracks", on the database of commit ac0faa1).
+- Core clock insertion is 348.0 ps against 350 ps at SS with the reserved
+  tracks empty, so little is left.
 - Flat timing across a hierarchy does not apply: the block is one flat
   level.
 - Figures for paths and power through the SRAMs are estimates, because
   the SRAM has a typical timing view only and no power data.
+
+## Release 1.0
+
+Release 1.0 is not made. It needs SIGNOFF PASS from `make signoff` and
+`signoff run signoff/exact_match_table.toml --release` on a clean checkout
+of the release commit, with `signoff/pending` empty but for true 'tool:'
+rows, and the items above are still open. The hand-off views in `handoff/`
+are those of the run above and are what integration can read until then.
+
