@@ -4,6 +4,7 @@ CLOCK_DB := $(BUILD_DIR)/clock/clock.odb
 GLOBAL_ROUTE_DB := $(BUILD_DIR)/route/global_route.odb
 ROUTE_DB := $(BUILD_DIR)/route/final.odb
 ROUTE_DEF := $(BUILD_DIR)/route/final.def
+REPAIRED_DB := $(BUILD_DIR)/eco/repaired.odb
 FINAL_DB := $(BUILD_DIR)/eco/final.odb
 FINAL_DEF := $(BUILD_DIR)/eco/final.def
 FINAL_SPEF := $(BUILD_DIR)/eco/final.spef
@@ -61,7 +62,7 @@ $(ROUTE_DB) $(ROUTE_DEF) &: $(BUILD_DIR)/stamps/route
 
 # Repair the last timing misses on extracted wires
 $(BUILD_DIR)/stamps/eco: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/setup.tcl flow/eco.tcl flow/extract.tcl flow/clock_trunk.tcl flow/reserved_fill.tcl flow/wires.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(ROUTE_THREADS))
+	$(call stamp,$(ROUTE_DB) flow/setup.tcl flow/eco.tcl flow/scan_enable.tcl flow/extract.tcl flow/clock_trunk.tcl flow/reserved_fill.tcl flow/wires.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(ROUTE_THREADS))
 
 # Repair in up to two rounds until a round finds nothing to repair. Each
 # round extracts its input in one session and repairs and routes in the
@@ -69,7 +70,7 @@ $(BUILD_DIR)/stamps/eco: $(ROUTE_DB) FORCE
 # round keeps. The last input is then extracted empty and filled.
 EXTRACT = EXTRACT_DB=$(1) EXTRACT_OUTPUT=$(2) $(OPENROAD_RUN) flow/extract.tcl
 
-$(FINAL_DB) $(FINAL_DEF) &: $(BUILD_DIR)/stamps/eco
+$(REPAIRED_DB): $(BUILD_DIR)/stamps/eco
 	@mkdir -p $(@D)
 	@rm -f $(@D)/round*.odb $(@D)/round*.def
 	@input=$(ROUTE_DB); \
@@ -93,7 +94,15 @@ $(FINAL_DB) $(FINAL_DEF) &: $(BUILD_DIR)/stamps/eco
 		if grep -q "no repair needed" $$log; then break; fi; \
 		input=$(@D)/round$$round.odb; \
 	done; \
-	cp $$input $(FINAL_DB); cp $${input%.odb}.def $(FINAL_DEF)
+	cp $$input $@
+
+# Route once more with the trunk released, so that the router judges the
+# logic's wires against the trunk's by every rule, then extract
+$(BUILD_DIR)/stamps/final_route: $(REPAIRED_DB) FORCE
+	$(call stamp,$(REPAIRED_DB) flow/setup.tcl flow/final_route.tcl flow/extract.tcl flow/clock_trunk.tcl flow/reserved_fill.tcl flow/wires.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(ROUTE_THREADS))
+
+$(FINAL_DB) $(FINAL_DEF) &: $(BUILD_DIR)/stamps/final_route
+	$(call timed,FINAL_ROUTE_INPUT=$(REPAIRED_DB) FINAL_ROUTE_OUTPUT=$(FINAL_DB) timeout $(ROUTE_TIME_LIMIT) $(OPENROAD_ROUTE) flow/final_route.tcl,final_route)
 	$(call timed,$(call EXTRACT,$(FINAL_DB),$(@D)/final),extract)
 
 $(BUILD_DIR)/stamps/gds: $(FINAL_DEF) FORCE

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_trunk.tcl
+source [file dirname [info script]]/scan_enable.tcl
 set output $build/eco
 set reports $output/reports
 file mkdir $reports
@@ -98,6 +99,9 @@ if {![info exists ::env(ECO_CLEAR_PINS)] || [string trim $::env(ECO_CLEAR_PINS)]
     # Repair slew, capacitance and fanout, then setup and hold
     remove_fillers
     global_route -start_incremental
+    # Give the management domain's scan enable pins their own branch at the
+    # port; no repair move undoes the tree's detour (see scan_enable.tcl)
+    scan_enable::split $block scan_enable mgmt_clk
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
     repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -max_utilization 70
