@@ -100,8 +100,11 @@ if {![info exists ::env(ECO_CLEAR_PINS)] || [string trim $::env(ECO_CLEAR_PINS)]
     remove_fillers
     global_route -start_incremental
     # Give the management domain's scan enable pins their own branch at the
-    # port; no repair move undoes the tree's detour (see scan_enable.tcl)
+    # port, and the rest of the scan enable tree fewer and stronger levels;
+    # no repair move undoes the tree's detour or its weak levels (see
+    # scan_enable.tcl)
     scan_enable::split $block scan_enable mgmt_clk
+    scan_enable::strengthen $block scan_enable 20 40
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
     repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -max_utilization 70

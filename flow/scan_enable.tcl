@@ -5,11 +5,23 @@
 # back before it reached them. Their SE pins are timed against one core period
 # from the port (func mode), so the detour alone missed that bound. This file
 # gives those pins a buffer of their own, driven from the port's net.
+#
+# The rest of the tree reaches the east end through about fifteen buffer
+# levels, some of them single-load buffers beside their one load and many of
+# them BUFx2 and BUFx3 cells in LVT and RVT, which repair left when the tree
+# had slack. scan_enable::strengthen removes the single-load buffers whose
+# load stands within a few microns, and gives every other buffer of the tree
+# the SLVT BUFx12f, or BUFx16f above 16 loads, where the setup slack through
+# the buffer is short. Elsewhere the weak levels stay, since the registers
+# near the port need their delay for hold at FF (all buffers strengthened:
+# hold -35.7 ps).
 
 namespace eval ::scan_enable {
   variable buffer_name scan_enable_mgmt_buffer
   variable net_name scan_enable_mgmt
   variable buffer_master BUFx12f_ASAP7_75t_SL
+  variable strong_master BUFx16f_ASAP7_75t_SL
+  variable strong_fanout 16
 }
 
 proc ::scan_enable::is_buffer {inst} {
@@ -164,3 +176,94 @@ proc ::scan_enable::split {block port clock} {
   return $count
 }
 
+
+proc ::scan_enable::output_pin {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  error "scan_enable: [$inst getName] has no output"
+}
+
+# Setup slack through a buffer's output, in the timer's units
+proc ::scan_enable::slack {inst} {
+  set pin [sta::find_pin "[$inst getName]/[[[output_pin $inst] getMTerm] getName]"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "scan_enable: the timer has no output pin of [$inst getName]"
+  }
+  return [get_property $pin slack_max]
+}
+
+# Remove single-load buffers near their load, then give every buffer of the
+# tree a strong master, never a weaker one than it has, each only where the
+# setup slack through it is below short_ps. Returns the number of buffers
+# removed and resized.
+proc ::scan_enable::strengthen {block port reach_um short_ps} {
+  variable buffer_master
+  variable strong_master
+  variable strong_fanout
+  set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+  set medium [[ord::get_db] findMaster $buffer_master]
+  set strong [[ord::get_db] findMaster $strong_master]
+
+  # Slack is read once, before any change
+  lassign [tree $block $port] sinks buffers
+  set short {}
+  foreach inst $buffers {
+    if {[slack $inst] < $short_ps} {
+      dict set short [$inst getName] 1
+    }
+  }
+
+  # A buffer whose only load is another buffer close by adds a stage and
+  # isolates nothing: its load joins the buffer's input net
+  set removed 0
+  foreach inst $buffers {
+    set output [output_pin $inst]
+    set net [$output getNet]
+    set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set load [lindex $loads 0]
+    if {![is_buffer [$load getInst]] || ![dict exists $short [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [[$load getInst] getLocation] load_x load_y
+    if {abs($x - $load_x) + abs($y - $load_y) > $reach} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set upstream [$input getNet]
+    $load disconnect
+    $input disconnect
+    $output disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    $load connect $upstream
+    incr removed
+  }
+
+  # Resize what is left
+  lassign [tree $block $port] sinks buffers
+  set resized 0
+  foreach inst $buffers {
+    set name [[$inst getMaster] getName]
+    if {[string match BUFx24*_SL $name] || ![dict exists $short [$inst getName]]} {
+      continue
+    }
+    set loads [expr {[llength [[[output_pin $inst] getNet] getITerms]] - 1}]
+    set master $medium
+    if {$loads > $strong_fanout || [regexp {^BUFx(16|24)} $name]} {
+      set master $strong
+    }
+    if {$name ne [$master getName]} {
+      $inst swapMaster $master
+      incr resized
+    }
+  }
+  puts "scan_enable: $removed single-load buffers of $port removed, $resized of [llength $buffers] buffers resized, each with under [format %g $short_ps] ps of setup slack"
+  return [expr {$removed + $resized}]
+}
