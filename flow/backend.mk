@@ -62,47 +62,47 @@ $(ROUTE_DB) $(ROUTE_DEF) &: $(BUILD_DIR)/stamps/route
 
 # Repair the last timing misses on extracted wires
 $(BUILD_DIR)/stamps/eco: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/setup.tcl flow/eco.tcl flow/scan_enable.tcl flow/extract.tcl flow/clock_trunk.tcl flow/reserved_fill.tcl flow/wires.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(ROUTE_THREADS))
+	$(call stamp,$(ROUTE_DB) flow/setup.tcl flow/eco.tcl flow/eco_round.sh flow/scan_enable.tcl flow/extract.tcl flow/clock_trunk.tcl flow/reserved_fill.tcl flow/wires.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(ROUTE_THREADS))
 
 # Repair in up to two rounds until a round finds nothing to repair. Each
-# round extracts its input in one session and repairs and routes in the
-# next, since extraction drops the router's patches from the wires that a
-# round keeps. The last input is then extracted empty and filled.
+# round (flow/eco_round.sh) extracts its input in one session and repairs
+# and routes in the next. The clock trunk is held as special wiring meanwhile.
 EXTRACT = EXTRACT_DB=$(1) EXTRACT_OUTPUT=$(2) $(OPENROAD_RUN) flow/extract.tcl
+ECO_ROUND = OPENROAD=$(OPENROAD) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) \
+	ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) flow/eco_round.sh $(1) $(2) $(3)
 
 $(REPAIRED_DB): $(BUILD_DIR)/stamps/eco
 	@mkdir -p $(@D)
 	@rm -f $(@D)/round*.odb $(@D)/round*.def
 	@input=$(ROUTE_DB); \
 	for round in 1 2; do \
-		echo "eco round $$round: started, logs in $(@D)/extract_$$round.log and $(@D)/eco_$$round.log"; \
-		start=$$(date +%s); \
-		if ! $(call EXTRACT,$$input,$(@D)/input_$$round) > $(@D)/extract_$$round.log 2>&1; then \
-			tail -n 20 $(@D)/extract_$$round.log; echo "eco round $$round: extraction failed"; exit 1; fi; \
-		log=$(@D)/eco_$$round.log; pins=""; \
-		until ECO_ROUND=$$round ECO_INPUT=$$input ECO_SPEF=$(@D)/input_$${round}_filled.spef \
-			ECO_CLEAR_PINS="$$pins" timeout $(ROUTE_TIME_LIMIT) $(OPENROAD_ROUTE) flow/eco.tcl > $$log 2>&1; do \
-			stopped=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log); \
-			if [ -z "$$stopped" ] || [ $$(echo $$pins | wc -w) -ge 20 ]; then \
-				tail -n 20 $$log; echo "eco round $$round: failed"; exit 1; fi; \
-			echo "eco round $$round: the router found no access point on $$stopped, routing again"; \
-			grep -E "^(Before round|ECO round)" $$log; \
-			pins="$$pins $$stopped"; input=$(@D)/round$${round}_cleared.odb; log=$(@D)/eco_$${round}_again.log; \
-		done; \
-		grep -E "^(Before round|ECO round)" $$log; \
-		echo "eco round $$round: finished in $$(( $$(date +%s) - start )) s"; \
-		if grep -q "no repair needed" $$log; then break; fi; \
+		$(call ECO_ROUND,$$round,$$input,1); status=$$?; \
+		if [ $$status -eq 3 ]; then break; fi; \
+		if [ $$status -ne 0 ]; then exit 1; fi; \
 		input=$(@D)/round$$round.odb; \
 	done; \
 	cp $$input $@
 
 # Route once more with the trunk released, so that the router judges the
-# logic's wires against the trunk's by every rule, then extract
+# logic's wires against the trunk's by every rule. The pass redraws wires
+# round each miss that it mends, so a last ECO round, routed with the trunk
+# released as well, repairs what the new wires changed. Then extract the
+# result empty and filled.
+FINAL_ROUTE_DB := $(BUILD_DIR)/eco/final_route.odb
+LAST_ROUND := 3
+
 $(BUILD_DIR)/stamps/final_route: $(REPAIRED_DB) FORCE
-	$(call stamp,$(REPAIRED_DB) flow/setup.tcl flow/final_route.tcl flow/extract.tcl flow/clock_trunk.tcl flow/reserved_fill.tcl flow/wires.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(ROUTE_THREADS))
+	$(call stamp,$(REPAIRED_DB) flow/setup.tcl flow/final_route.tcl flow/eco.tcl flow/eco_round.sh flow/scan_enable.tcl flow/extract.tcl flow/clock_trunk.tcl flow/reserved_fill.tcl flow/wires.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(ROUTE_THREADS))
 
 $(FINAL_DB) $(FINAL_DEF) &: $(BUILD_DIR)/stamps/final_route
-	$(call timed,FINAL_ROUTE_INPUT=$(REPAIRED_DB) FINAL_ROUTE_OUTPUT=$(FINAL_DB) timeout $(ROUTE_TIME_LIMIT) $(OPENROAD_ROUTE) flow/final_route.tcl,final_route)
+	$(call timed,FINAL_ROUTE_INPUT=$(REPAIRED_DB) FINAL_ROUTE_OUTPUT=$(FINAL_ROUTE_DB) timeout $(ROUTE_TIME_LIMIT) $(OPENROAD_ROUTE) flow/final_route.tcl,final_route)
+	@rm -f $(@D)/round$(LAST_ROUND).odb $(@D)/round$(LAST_ROUND).def
+	@$(call ECO_ROUND,$(LAST_ROUND),$(FINAL_ROUTE_DB),0); status=$$?; \
+	if [ $$status -eq 3 ]; then \
+		cp $(FINAL_ROUTE_DB) $(FINAL_DB); cp $(basename $(FINAL_ROUTE_DB)).def $(FINAL_DEF); \
+	elif [ $$status -eq 0 ]; then \
+		cp $(@D)/round$(LAST_ROUND).odb $(FINAL_DB); cp $(@D)/round$(LAST_ROUND).def $(FINAL_DEF); \
+	else exit 1; fi
 	$(call timed,$(call EXTRACT,$(FINAL_DB),$(@D)/final),extract)
 
 $(BUILD_DIR)/stamps/gds: $(FINAL_DEF) FORCE
