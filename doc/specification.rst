@@ -296,6 +296,17 @@ management domain. No chain ends on the first flip-flop of a synchronizer.
 off, so shifting never changes the table. The scan ports sit on the west
 edge.
 
+In the functional mode ``scan_enable`` is timed as a core-domain input
+and its tree must reach every SE pin within one core period. Two things
+in its tree are set by the ECO rather than left to repair. The 79 SE pins
+of the management domain, which the placed tree reached only by a detour
+to the east and back, get a buffer of their own on the port's net. Where
+the rest of the tree has under 40 ps of setup slack, single-load buffers
+within 20 um of their buffer load are removed and the remaining buffers
+become SLVT ``BUFx12f`` (``BUFx16f`` above 16 loads); elsewhere the weak
+levels stay, because the flops near the port need their delay for hold at
+FF (record *Scan enable tree*).
+
 Floorplan
 ---------
 
@@ -476,6 +487,13 @@ distance around each trunk pin, and trunk nets that still leave a shape
 below M6 beyond pin access are routed again with only their own windows
 open. The routed trunk is then held as fixed wiring while the logic is
 routed, and the ECO holds it the same way (record *Clock trunk layers*).
+A last detailed routing pass after the ECO runs with the trunk released,
+so that the router judges the spacing between logic wires and trunk
+wires, which it does not do against held wiring; that pass may redraw
+trunk wires next to the places it mends. Since its new wires were not
+judged by the ECO, one more ECO round follows on their extraction and
+routes what it changes with the trunk released as well (record *Scan
+enable tree*).
 
 Manufacturability rules
 -----------------------

@@ -155,6 +155,15 @@ record gives the kit deck's result.
      - 0
      - 301 router markers, 28 DRC
      - 9,848 (52.3% utilization)
+   * - scan enable tree, clean build
+     - 0c01140
+     - GDS, hand-off views and the whole sign-off
+     - +18.8 (-9.1 with the reserved tracks filled)
+     - 0 (-0.026 filled)
+     - +6.8
+     - 0
+     - 0 router markers, 0 DRC; 1 pin over the slew limit
+     - 9,920
 
 ``runs/signoff.csv`` holds the main figures of the whole sign-off run of
 record *Sign-off of the closed block*, written by ``signoff run
@@ -178,3 +187,4 @@ Records:
 * *Flow timing against sign-off*
 * *ECO in rounds on the filled extraction*
 * *Sign-off of the closed block*
+* *Scan enable tree*

@@ -96,7 +96,7 @@ the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with
 |---|---|
 | `make ci` | the landing checks below; this is the test command |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage into `build/` |
-| `make clock`, `make global-route`, `make route`, `make eco`, `make gds` | clock trees, routing (the clock trunk alone first, then the logic round it), the timing ECO on the extraction with the reserved tracks filled, and the GDS |
+| `make clock`, `make global-route`, `make route`, `make eco`, `make gds` | clock trees, routing (the clock trunk alone first, then the logic round it), the timing ECO in rounds on the extraction with the reserved tracks filled, a last router pass with the trunk released and one more ECO round on its wires, and the GDS |
 | `make closing-timing` | each mode and corner timed in a session of its own on the flow's extraction, with the reserved tracks empty and filled, as the sign-off command times them |
 | `make sram-clock-report` | each SRAM's clock arrival against the mean register, with the slack of its paths |
 | `make picture`, `make clock-picture` | the routed layout and the clock nets alone, as in `doc/images/` |
@@ -105,6 +105,7 @@ the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with
 | `make check-abstract`, `make check-timing-model` | the abstract against the routed database, and each corner's model against the block's own timing |
 | `make integration-figures` | the pin map and each corner's clock arrivals quoted in the integration notes |
 | `make signoff` | the layout from a clean checkout, then `signoff run` on the whole block beside the closing timing, the hand-off views and their checks, the filled-track timing and `make checks` |
+| `make handoff-manifest` | each hand-off view with its size and SHA-256, into `build/handoff_manifest.txt` |
 | `make checks` | the project's own scripts on the routed block, each with its fault cases: SLVT share, manufacturability rules, clock skew and insertion delay, scan shift, four-state reset |
 | `make filled`, `make filled-timing` | a copy of the routed block with every reserved M6 and M7 track filled, and the sign-off command's timing on it in `build/signoff/filled/` |
 | `make check-floorplan`, `make check-place` | the placed design against the floorplan, utilization, scan and constraint targets |
