@@ -218,9 +218,9 @@ as for any cell. This includes the SRAM's extra 10%, which the block's
 constraints add because the SRAM has a typical view only. ``make
 check-timing-model`` holds each model to the block's own timing on the same
 netlist and parasitics, to within 1% or 0.5 ps on setup and 1% or 3 ps on
-outputs. The output tables came out 0.8 to 2.3 ps earlier than the block at
-5 fF in that check at commit 01360aa, because they leave out the port
-wire's own capacitance.
+outputs. The output tables came out 0.8 to 2.8 ps earlier than the block at
+5 fF in that check on the build of commit 7d2e902, because they leave out
+the port wire's own capacitance.
 
 The hand-off SDC for ``func`` and ``shift`` is the block's own constraints
 written back out, with each budget's reference set to the port register
@@ -320,22 +320,24 @@ Figures of the current build
 ----------------------------
 
 Every figure below was measured on the routed database of the run in
-record *Sign-off of the closed block* (ECO and views of commit 3f37b83).
-Update this section whenever the routed block changes.
+record *Sign-off and release 1.0 of the repaired block* (build of commit
+7d2e902). Update this section whenever the routed block changes.
 
 ================================== ==================================
 figure                             value
 ================================== ==================================
 static IR drop, worst rail         2.57% (18.0 mV) at 87.2 mW
 share of the 3% left to your grid  0.43% (3.0 mV)
-setup slack, func, SS / TT / FF    -29.0 / +112.4 / +170.8 ps
-hold slack, func, SS / TT / FF     +24.4 / +15.9 / +4.7 ps
-the same, reserved tracks filled   setup -51.9 / +94.1 / +155.7 ps,
-                                   hold +24.1 / +14.5 / +1.0 ps
-core clock skew, insertion at SS   77.5 ps, 348.0 ps from the pin
+setup slack, func, SS / TT / FF    +17.3 / +127.0 / +183.4 ps
+hold slack, func, SS / TT / FF     +20.8 / +14.0 / +6.6 ps
+the same, reserved tracks filled   setup -11.8 / +107.3 / +165.4 ps,
+                                   hold +22.5 / +15.7 / +3.2 ps
+mean register clock arrival,       ``core_clk`` 302.0 / 225.5 / 182.9 ps,
+SS / TT / FF (sign-off command)    ``mgmt_clk`` 65.5 / 48.4 / 39.3 ps
+core clock skew, insertion at SS   72.2 ps, 346.7 ps from the pin
                                    (``make check-clock``, with the
                                    5% derate and the driving cell)
-SRAM clocks against the mean       65.2 ps before to 15.7 ps after
+SRAM clocks against the mean       63.5 ps before to 15.9 ps after
 register at SS                     (``make sram-clock-report``)
 ================================== ==================================
 
@@ -347,12 +349,13 @@ without the OCV derate, as the models carry them.
 Open items
 ----------
 
-* The block is not signed off. Setup at SS misses by 29.0 ps (51.9 ps
-  with the reserved tracks filled) on the paths from ``scan_enable`` to
-  the management domain's flops. Your scan enable must reach the block
+* The block is not signed off. One pin is over the slew limit at SS
+  (336.2 ps against 320 ps). With every reserved track filled, setup at
+  SS misses by 11.8 ps on paths from ``scan_enable`` and from the core
+  reset register to clock gates. Your scan enable must reach the block
   with the 381 ps budget of the constraints.
-* Two clock trunk nets keep an M2 wire of about 1.2 um between a clock
-  gate and the buffer beside it, beyond the 1 um of pin access.
+* Four clock trunk nets keep 15 wire shapes below M6 beyond the 1 um of
+  pin access.
 * Along the supply straps 66 reserved M6 tracks and 302 reserved M7
   tracks can't take a minimum-width wire (see "Outline and grid").
 * Hold constraints and setup constraints are single values at a sharp

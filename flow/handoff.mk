@@ -107,7 +107,7 @@ handoff-refresh: $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
 handoff-manifest: $(HANDOFF_VIEWS)
 	@cd $(HANDOFF_DIR) && for view in $(notdir $(HANDOFF_VIEWS)); do \
 		printf '%s %s %s\n' "$$view" "$$(stat -c %s $$view)" "$$(sha256sum < $$view | cut -c 1-64)"; \
-	done | tee $(BUILD_DIR)/handoff_manifest.txt
+	done | tee $(abspath $(BUILD_DIR))/handoff_manifest.txt
 
 # Check the abstract against the routed database
 check-abstract: $(HANDOFF_DIR)/$(DESIGN).lef

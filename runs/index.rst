@@ -164,10 +164,19 @@ record gives the kit deck's result.
      - 0
      - 0 router markers, 0 DRC; 1 pin over the slew limit
      - 9,920
+   * - ECO round after the last router pass, release build
+     - 0c01140 to routing, ECO to sign-off of 7d2e902
+     - GDS, hand-off views, the whole sign-off and the release run
+     - +17.3 (-11.8 with the reserved tracks filled)
+     - 0 (-0.050 filled)
+     - +6.6
+     - 0
+     - 0 router markers, 0 DRC; 1 pin over the slew limit
+     - 9,922
 
 ``runs/signoff.csv`` holds the main figures of the whole sign-off run of
-record *Sign-off of the closed block*, written by ``signoff run
---record``. Later runs are compared with it.
+record *Sign-off and release 1.0 of the repaired block*, written by
+``signoff run --record``. Later runs are compared with it.
 
 Records:
 
@@ -188,3 +197,4 @@ Records:
 * *ECO in rounds on the filled extraction*
 * *Sign-off of the closed block*
 * *Scan enable tree*
+* *Sign-off and release 1.0 of the repaired block*

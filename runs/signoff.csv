@@ -1,16 +1,16 @@
 name,figure,value
 exact_match_table,bench_cycles,20501
 exact_match_table,bench_lookups_per_us,984.8
-exact_match_table,cell_area_um2,9847.58
+exact_match_table,cell_area_um2,9921.84
 exact_match_table,core_area_um2,40605.6
 exact_match_table,die_area_um2,42982
 exact_match_table,excepted_endpoints,486
 exact_match_table,exceptions,9
-exact_match_table,hold_slack_ns,0.004725
+exact_match_table,hold_slack_ns,0.006553
 exact_match_table,max_delays_ns,0.952
 exact_match_table,period_ns,0.952
-exact_match_table,power_mw,87.1791
-exact_match_table,setup_slack_ns,-0.029007
+exact_match_table,power_mw,87.1995
+exact_match_table,setup_slack_ns,0.017309
 exact_match_table,synth_cells,48975
 exact_match_table,timed_endpoints,54455
-exact_match_table,wire_length_um,645606
+exact_match_table,wire_length_um,645100

@@ -31,55 +31,58 @@ the registers, clock gates and SRAMs in blue.*
 
 The block is routed, streamed to GDS, its hand-off views are built and
 checked, and the whole sign-off has been run on it. It is not signed off.
-The whole run gave SIGNOFF FAIL with 25 checks passing and four failing:
-`slack`, setup at SS in the functional mode (-29.0 ps, every miss on the
-paths from `scan_enable` to the management domain's flops), `routing` and
-`drc`, spacing markers where the logic meets the clock trunk held during
-routing, and `electrical`, only because two slew rows stood in
-`signoff/pending` after the slew misses were gone. The clock trunk keeps
-two nets below M6 beyond pin access (from 257). Everything else passes:
-hold in both modes at every corner, setup in the scan mode and at TT and
-FF, LVS, IR drop, power, gate-level simulation, equivalence, crossings,
-the bench, coverage and mutants.
+The last whole run, on the build of commit 7d2e902, gave SIGNOFF FAIL
+with 28 checks passing and one failing, `electrical`, on one slew pin
+(the run read the pending list from before that pin was listed).
+Setup and hold are met in both modes at every corner with the reserved
+tracks empty, and routing, DRC, LVS, IR drop, the clock checks, the
+hand-off views and every functional check pass. What is open:
 
-The figures below come from `make signoff SIGNOFF_FLAGS=--record` in a
-clean checkout with an empty build folder, at 4 threads up to placement
-and 8 from global routing on. The run started at commit bbe2c7d and
-stopped twice in the ECO stage, on a fanout count and on a pin without
-access point; each time the ECO was mended and `make signoff` ran on in
-the same checkout, with the ECO, the views and the sign-off run of commit
-3f37b83 in the end. Commit 41b33f8 then changed the ECO to repair setup
-with scan enable free, as sign-off times it; that flow has not been run
-end to end. Every stage before the
-ECO was reused by its content stamp, since no input of those stages
-changed. The run record "Sign-off of the closed block" gives the tool
-lines.
+- one pin over the slew limit at SS, 336.2 ps against 320 ps
+  (`_61982_/B`), left by the ECO round after the last router pass;
+- with every reserved M6 and M7 track filled, setup at SS in the
+  functional mode misses by 11.8 ps (12 endpoints), on the scan enable and
+  core reset trees' paths to clock gates;
+- the clock trunk keeps 15 shapes in 4 nets below M6 beyond pin access
+  (from 373 in 257 nets), after the last router pass redrew some of it.
+
+Release 1.0 is made with these items listed; it is not a sign-off pass
+(section "Release 1.0").
+
+The figures below come from the build described in the run record
+"Sign-off and release 1.0 of the repaired block": a clean checkout with
+an empty build folder, 4 threads up to placement and 8 from global
+routing on. Synthesis to detailed routing ran at commit 0c01140; the ECO,
+the last router pass and ECO round, the views and `make signoff
+SIGNOFF_FLAGS=--record` ran at commit 7d2e902 on those stages, whose
+inputs are the same, with the views committed in 4648b92 and the pending
+list of 07200bd.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| standard cells at `NUM_BLOCKS` = 8 | about 50,000 (ceiling 100,000 synthesized) | 48,975 synthesized, 61,576 placed and routed | sign-off |
+| standard cells at `NUM_BLOCKS` = 8 | about 50,000 (ceiling 100,000 synthesized) | 48,975 synthesized, 61,575 placed and routed | sign-off |
 | die area (outline at RTL freeze) | at most 42,983 um2 | 42,982 um2, 431.616 x 99.584 um | sign-off, goals |
 | lookups per us (testbench workload) | at least 980 | 984.8 | sign-off, bench |
 | latency | at most 9 cycles | 7 | testbench, every result |
-| setup slack, func, SS / TT / FF | met | -29.0 / +112.4 / +170.8 ps (+16.0 ps at SS with scan enable held low) | sign-off; `make closing-timing` |
-| hold slack, func, SS / TT / FF | met | +24.4 / +15.9 / +4.7 ps | sign-off |
-| setup and hold slack, shift, SS / TT / FF | met | setup +507.7 / +627.9 / +692.8 ps, hold +24.4 / +15.9 / +4.7 ps | sign-off |
-| the same with the reserved tracks filled | met | func setup -51.9 / +94.1 / +155.7 ps, hold +24.1 / +14.5 / +1.0 ps; shift setup +469.3 / +599.8 / +672.3 ps | `make filled-timing` (sign-off command, filled copy) |
-| flow timing against sign-off | same figures | equal to 0.1 ps in every mode and corner | `make closing-timing`, record "Flow timing against sign-off" |
-| slew, capacitance, fanout | Liberty and SDC limits | met, worst slew 314.4 ps against 320 ps at SS | sign-off |
-| global route overflow, router markers, DRC | 0 | 0 overflow; 301 router markers and 28 DRC violations, all where the logic meets the held clock trunk | flow log, sign-off |
-| static IR drop | 3% per rail | 2.57% (18.0 mV), 87.2 mW with 3.5 mW per SRAM | sign-off, workload activity |
-| core clock skew, insertion at SS | 80 ps, 350 ps | 77.5 ps, 348.0 ps from the pin (70.1 ps skew in the sign-off figures) | `make check-clock` on extracted wires |
-| SRAM clocks against the mean register | window in the specification | 65.2 ps before to 15.7 ps after, each SRAM with positive setup and hold slack | `make sram-clock-report` |
-| SLVT share | at most 32% | 2.74% (1,690 of 61,576 cells) | `make check-cells` |
-| utilization | 50% at RTL freeze | 49.1% placed, 52.3% routed | `make check-floorplan`, sign-off |
-| clock trunk on M6 and M7 apart from pin access | 0 shapes beyond 1 um of a pin | 2 shapes in 2 nets (373 in 257 nets before) | `make check-manufacturing` |
-| padding, reserved tracks | clean | clean: 43,977 padded cells, 61,102 M6 and M7 shapes, none on a reserved track | `make check-manufacturing` |
+| setup slack, func, SS / TT / FF | met | +17.3 / +127.0 / +183.4 ps | sign-off; `make closing-timing` |
+| hold slack, func, SS / TT / FF | met | +20.8 / +14.0 / +6.6 ps | sign-off |
+| setup and hold slack, shift, SS / TT / FF | met | setup +501.7 / +622.8 / +689.0 ps, hold +22.8 / +14.0 / +6.6 ps | sign-off |
+| the same with the reserved tracks filled | met | func setup -11.8 / +107.3 / +165.4 ps, hold +22.5 / +15.7 / +3.2 ps; shift setup +464.0 / +596.5 / +669.4 ps | `make filled-timing` (sign-off command, filled copy) |
+| flow timing against sign-off | same figures | equal to 0.1 ps in every mode and corner, empty and filled | `make closing-timing` |
+| slew, capacitance, fanout | Liberty and SDC limits | 1 pin over at SS, 336.2 ps against 320 ps (3 pins, worst 341.1 ps, filled); capacitance and fanout met | sign-off |
+| global route overflow, router markers, DRC | 0 | 0 overflow, 0 router markers, 0 DRC violations | flow log, sign-off |
+| static IR drop | 3% per rail | 2.57% (18.0 mV), 87.2 mW | sign-off, workload activity |
+| core clock skew, insertion at SS | 80 ps, 350 ps | 72.2 ps, 346.7 ps from the pin (65.1 ps skew in the sign-off figures) | `make check-clock` on extracted wires |
+| SRAM clocks against the mean register | window in the specification | 63.5 ps before to 15.9 ps after, each SRAM with positive setup and hold slack | `make sram-clock-report` |
+| SLVT share | at most 32% | 3.17% (1,955 of 61,575 cells) | `make check-cells` |
+| utilization | 50% at RTL freeze | 49.1% placed, 52.5% routed | `make check-floorplan`, sign-off |
+| clock trunk on M6 and M7 apart from pin access | 0 shapes beyond 1 um of a pin | 15 shapes in 4 nets (373 in 257 nets before the trunk was routed alone; 2 nets before the last router pass) | `make check-manufacturing` |
+| padding, reserved tracks | clean | clean: 43,977 padded cells, 65,890 M6 and M7 shapes, none on a reserved track | `make check-manufacturing` |
 | scan shift through every chain | every chain shifts | 8 chains of 79 to 1,435 flops, 10,123 flops, no mismatch | `make scan-shift-routed` |
 | mutants caught | 85% of 30, 70% of 20 control | 100%, 100% | sign-off |
 | line and branch coverage | 90% | 99.47%, 99.06% | sign-off |
 | east-west wires at the worst macro-pair cut | under 60% of free tracks | 89.6% (column 1 to 2, at placement), no global-route overflow | placement cut report |
-| CI time | about 20 minutes | 17.1 minutes at 4 threads (15 passed, 0 failed) | `.ci/run` on a clean clone of f17deec |
+| CI time | about 20 minutes | 14.4 minutes at 4 threads (15 passed, 0 failed) | `.ci/run` on a clean clone of 7d2e902, empty HOME |
 
 Every figure names its run. The run records in `runs/` give the tool
 lines behind them.
@@ -128,8 +131,9 @@ do not depend on each other run side by side in lanes sized so that no
 more than `THREADS` threads are busy, and every check after placement reads
 the database that the place step built. Each step keeps its log in
 `build/ci/`. The run ends with the time of each step and a line of the form
-`N passed, N failed`. It took 17 minutes at 4 threads on a clean clone of
-commit f17deec (15 passed, 0 failed), of which placement took 8.7 minutes.
+`N passed, N failed`. It took 14.4 minutes at 4 threads on a clean clone of
+commit 7d2e902 through `.ci/run` with an empty HOME (15 passed, 0 failed),
+of which placement took 7.0 minutes.
 
 ## RTL freeze
 
@@ -161,27 +165,40 @@ The outline at RTL freeze is die 431.616 x 99.584 um (42,982 um2), core
 
 ## Open items
 
-- Setup at SS in the functional mode: -29.0 ps (74 endpoints) on the
-  paths from `scan_enable` to the management domain's SE pins, -51.9 ps
-  with the reserved tracks filled. The last ECO rounds repaired setup with
-  scan enable held low; commit 41b33f8 repairs with it free, which the
-  next `make signoff` will show (`signoff/pending`).
-- Router markers and DRC: 301 spacing markers from the router check and 28
-  deck violations where the logic was routed round the clock trunk held as
-  special wiring. A last router pass with the trunk released is the next
-  step (`signoff/pending`).
-- Clock trunk layers: 2 trunk nets keep an M2 wire of about 1.2 um between
-  a clock gate and the buffer beside it, beyond the 1 um of pin access
-  (run record "Clock trunk layers"). The manufacturability check's fault
-  target fails with it, because its clock case needs a clean trunk.
+Each is in `signoff/pending` with its figure, except the last four, which
+no check judges.
+
+- Slew: `_61982_/B` at 336.2 ps against 320 ps at SS, in both modes (net
+  `_27193_`, an AND3x1 driving 20.4 fF over about 42 um in the way pick).
+  The ECO round after the last router pass counted 3 slew or capacitance
+  misses on its filled extraction and left this net unchanged; why was not
+  found. A stronger driver of the same footprint on the routed database
+  is the next step.
+- Setup with the reserved tracks filled: -11.8 ps at SS in the functional
+  mode, 12 endpoints, on the paths from `scan_enable` through about 300 um
+  of buffer tree to the SE pins of the clock gates at the east end, and
+  from the core reset register through its fanout tree to the key gates'
+  ENA in column 2. Both end on clock gates clocked 135 ps before the mean
+  register arrival that the port budget counts from. Three attempts are
+  in the record "Scan enable tree": repair on the filled extraction
+  (-100.1 to -24.9 ps), the management branch and strengthened scan enable
+  tree, and a repair round on the final wires, which found no move. The
+  filled copy also has three pins over the slew limit (worst 341.1 ps).
+- Clock trunk layers: 15 shapes in 4 nets below M6 beyond the 1 um of pin
+  access, 11 of them in `clknet_0_u_key_input.g_mask[6].mask_clk_split1`.
+  The trunk passes left 2 nets and the last router pass, which mends the
+  logic's spacing against the trunk, redrew wires of 2 more. The
+  manufacturability check's fault target fails with it, because its clock
+  case needs a clean trunk (run record "Clock trunk layers").
 - The reserved track beside each 0.16 um M6 or M7 supply strap cannot take
   a minimum-width wire along the strap (72 nm of spacing needed, 32 nm
   left): 66 of 389 M6 tracks and 302 of 1,686 M7 tracks (integration
   notes, "Outline and grid"). Straps of at most 0.08 um would free them.
 - The cut between logic columns 1 and 2 uses 89.6% of its free M4 and M6
   tracks at placement, over the aim of 60%. Global routing has no
-  overflow there.
-- Core clock insertion is 348.0 ps against 350 ps at SS with the reserved
+  overflow there, and the routed block has no router marker or DRC
+  violation.
+- Core clock insertion is 346.7 ps against 350 ps at SS with the reserved
   tracks empty, so little is left.
 - Flat timing across a hierarchy does not apply: the block is one flat
   level.
@@ -190,9 +207,11 @@ The outline at RTL freeze is die 431.616 x 99.584 um (42,982 um2), core
 
 ## Release 1.0
 
-Release 1.0 is not made. It needs SIGNOFF PASS from `make signoff` and
-`signoff run signoff/exact_match_table.toml --release` on a clean checkout
-of the release commit, with `signoff/pending` empty but for true 'tool:'
-rows, and the items above are still open. The hand-off views in `handoff/`
-are those of the run above and are what integration can read until then.
-
+Release 1.0 is commit RELEASE_COMMIT, with the items above listed: it is
+not a sign-off pass. From a clean checkout of it, with the build of the
+run record "Sign-off and release 1.0 of the repaired block", `make
+signoff SIGNOFF_FLAGS=--record` gave SIGNOFF FAIL with 28 checks passing and one failing, `electrical`, on that slew pin (the run read the pending list from before the pin was listed), and `signoff run
+signoff/exact_match_table.toml --release` gave RELEASE_VERDICT. The run record gives
+each hand-off view's size and SHA-256 (`make handoff-manifest`); the text
+views are the ones committed in `handoff/`, which every whole sign-off run
+compares with the views it finds built.
