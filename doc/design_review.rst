@@ -142,10 +142,10 @@ and test names are runs of the testbench.
        timed by the sign-off command (``make filled-timing``), and timing is
        closed on both.
      - ``make filled-timing`` and ``make closing-timing``; the ECO repairs
-       on the filled extraction (records *Sign-off of the closed block*
-       and *Scan enable tree*). Open: setup at SS in the functional mode
-       misses by 9.1 ps on the filled copy; hold and every other mode and
-       corner are met on both copies
+       on the filled extraction (records *Scan enable tree* and
+       *Sign-off and release 1.0 of the repaired block*). Open: setup at
+       SS in the functional mode misses by 11.8 ps on the filled copy;
+       hold and every other mode and corner are met on both copies
    * - S3
      - After a core reset the write port accepted entries that the
        required clear then erased.

@@ -98,6 +98,29 @@ filled extraction before its repair. Why its repair passed over the net
 was not found. The filled copy has three pins over the limit, worst the
 same pin at 341.1 ps.
 
+A probe on the final database with its empty extraction, in a session of
+its own, gave the driver ``_61981_`` the SLVT AND3x1, which has the same
+footprint and pins, so no wire changes: no pin was left over the slew
+limit at SS, and the path through the pin gained setup slack (+79.0 to
++157.6 ps). Hold through it and the filled extraction were not looked at.
+The flow has no stage for such a swap yet; it is the next step for the
+slew row.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--record (pending list of 4648b92):
+   SIGNOFF FAIL exact_match_table (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, levels, faults, record
+   signoff run signoff/exact_match_table.toml --release --out build/signoff/release (pending list of 07200bd):
+   SIGNOFF FAIL exact_match_table (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, levels, faults
+
+The release run took 1,455 s at ``-j 6``. Its figures equal those of the
+``--record`` run in ``runs/signoff.csv`` (setup +17.3 ps, hold +6.6 ps,
+87.2 mW, 48,975 synthesized cells). Release 1.0 is commit 07200bd with the
+pending rows listed; it is not a sign-off pass.
+
 Own checks on the same build
 ----------------------------
 

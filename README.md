@@ -172,8 +172,9 @@ no check judges.
   `_27193_`, an AND3x1 driving 20.4 fF over about 42 um in the way pick).
   The ECO round after the last router pass counted 3 slew or capacitance
   misses on its filled extraction and left this net unchanged; why was not
-  found. A stronger driver of the same footprint on the routed database
-  is the next step.
+  found. In a probe, the SLVT AND3x1 (same footprint and pins) as driver
+  cleared the pin without any wire change; a scripted swap stage on the
+  routed database is the next step.
 - Setup with the reserved tracks filled: -11.8 ps at SS in the functional
   mode, 12 endpoints, on the paths from `scan_enable` through about 300 um
   of buffer tree to the SE pins of the clock gates at the east end, and
@@ -207,11 +208,17 @@ no check judges.
 
 ## Release 1.0
 
-Release 1.0 is commit RELEASE_COMMIT, with the items above listed: it is
-not a sign-off pass. From a clean checkout of it, with the build of the
-run record "Sign-off and release 1.0 of the repaired block", `make
-signoff SIGNOFF_FLAGS=--record` gave SIGNOFF FAIL with 28 checks passing and one failing, `electrical`, on that slew pin (the run read the pending list from before the pin was listed), and `signoff run
-signoff/exact_match_table.toml --release` gave RELEASE_VERDICT. The run record gives
-each hand-off view's size and SHA-256 (`make handoff-manifest`); the text
-views are the ones committed in `handoff/`, which every whole sign-off run
-compares with the views it finds built.
+Release 1.0 is commit 07200bd, with the items under "Open items" listed:
+it is not a sign-off pass. In a clean checkout, brought from 4648b92 to
+07200bd between the two runs (07200bd changes only `signoff/pending`), with
+the build of the run record "Sign-off and release 1.0 of the repaired block",
+`make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF FAIL (28 checks
+passing, `electrical` failing on one slew pin; that run read the pending
+list of 4648b92, before the pin was listed), and `signoff run
+signoff/exact_match_table.toml --release` gave SIGNOFF FAIL with 29
+checks passing and `electrical` failing, since a release run accepts no
+open row. `runs/signoff.csv` holds the figures of the `--record` run,
+which the release run matched. The run record gives each hand-off view's
+size and SHA-256 (`make handoff-manifest`); the text views are the ones
+committed in `handoff/`, which every whole sign-off run compares with the
+views it finds built (`rebuilt` passed in both runs).
