@@ -495,6 +495,20 @@ judged by the ECO, one more ECO round follows on their extraction and
 routes what it changes with the trunk released as well (record *Scan
 enable tree*).
 
+That round's wires can still leave a pin over the slew limit or a setup
+path short, which only more routing could mend by resizing. The last
+stage therefore swaps cells to their SLVT twins, which have the same
+footprint and pins in the kit, so that no wire changes: at SS in the
+functional mode, on the filled and then on the empty extraction, the
+driver of every pin within 10 ps of the 320 ps slew limit and every cell
+on the worst path to every endpoint within 5 ps of setup. A clock gate at
+the end of a gating check is swapped only once no cell on the data paths
+is left to swap; this moves the clock of its registers by a few ps, which
+the clock report measures. Clock buffers are never swapped. At FF in both
+modes and on both extractions, a swapped cell whose own pins, or for a
+clock gate the outputs of its registers, keep less than 3 ps of hold is
+swapped back (record *Threshold swap*).
+
 Manufacturability rules
 -----------------------
 

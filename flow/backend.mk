@@ -5,6 +5,10 @@ GLOBAL_ROUTE_DB := $(BUILD_DIR)/route/global_route.odb
 ROUTE_DB := $(BUILD_DIR)/route/final.odb
 ROUTE_DEF := $(BUILD_DIR)/route/final.def
 REPAIRED_DB := $(BUILD_DIR)/eco/repaired.odb
+ROUTED_DB := $(BUILD_DIR)/eco/routed.odb
+ROUTED_DEF := $(BUILD_DIR)/eco/routed.def
+ROUTED_SPEF := $(BUILD_DIR)/eco/routed.spef
+ROUTED_FILLED_SPEF := $(BUILD_DIR)/eco/routed_filled.spef
 FINAL_DB := $(BUILD_DIR)/eco/final.odb
 FINAL_DEF := $(BUILD_DIR)/eco/final.def
 FINAL_SPEF := $(BUILD_DIR)/eco/final.spef
@@ -94,15 +98,26 @@ LAST_ROUND := 3
 $(BUILD_DIR)/stamps/final_route: $(REPAIRED_DB) FORCE
 	$(call stamp,$(REPAIRED_DB) flow/setup.tcl flow/final_route.tcl flow/eco.tcl flow/eco_round.sh flow/scan_enable.tcl flow/extract.tcl flow/clock_trunk.tcl flow/reserved_fill.tcl flow/wires.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(ROUTE_THREADS))
 
-$(FINAL_DB) $(FINAL_DEF) &: $(BUILD_DIR)/stamps/final_route
+$(ROUTED_DB) $(ROUTED_DEF) &: $(BUILD_DIR)/stamps/final_route
 	$(call timed,FINAL_ROUTE_INPUT=$(REPAIRED_DB) FINAL_ROUTE_OUTPUT=$(FINAL_ROUTE_DB) timeout $(ROUTE_TIME_LIMIT) $(OPENROAD_ROUTE) flow/final_route.tcl,final_route)
 	@rm -f $(@D)/round$(LAST_ROUND).odb $(@D)/round$(LAST_ROUND).def
 	@$(call ECO_ROUND,$(LAST_ROUND),$(FINAL_ROUTE_DB),0); status=$$?; \
 	if [ $$status -eq 3 ]; then \
-		cp $(FINAL_ROUTE_DB) $(FINAL_DB); cp $(basename $(FINAL_ROUTE_DB)).def $(FINAL_DEF); \
+		cp $(FINAL_ROUTE_DB) $(ROUTED_DB); cp $(basename $(FINAL_ROUTE_DB)).def $(ROUTED_DEF); \
 	elif [ $$status -eq 0 ]; then \
-		cp $(@D)/round$(LAST_ROUND).odb $(FINAL_DB); cp $(@D)/round$(LAST_ROUND).def $(FINAL_DEF); \
+		cp $(@D)/round$(LAST_ROUND).odb $(ROUTED_DB); cp $(@D)/round$(LAST_ROUND).def $(ROUTED_DEF); \
 	else exit 1; fi
+	$(call timed,$(call EXTRACT,$(ROUTED_DB),$(@D)/routed),extract_routed)
+
+# Swap cells that the routed wires left short of slew or setup to their SLVT
+# twins, which have the same footprint and pins, so that no wire changes;
+# swap back what shortens hold (flow/threshold_swap.sh). Then extract the
+# result empty and filled.
+$(BUILD_DIR)/stamps/threshold_swap: $(ROUTED_DB) FORCE
+	$(call stamp,$(ROUTED_DB) flow/setup.tcl flow/corner_liberty.tcl flow/threshold_swap.tcl flow/threshold_swap.sh flow/extract.tcl flow/reserved_fill.tcl constraints/func.sdc constraints/shift.sdc $(RULES_FILE))
+
+$(FINAL_DB) $(FINAL_DEF) &: $(BUILD_DIR)/stamps/threshold_swap
+	$(call timed,OPENROAD=$(OPENROAD) THREADS=$(THREADS) flow/threshold_swap.sh $(ROUTED_DB) $(ROUTED_SPEF) $(ROUTED_FILLED_SPEF) $(FINAL_DB) $(FINAL_DEF),threshold_swap)
 	$(call timed,$(call EXTRACT,$(FINAL_DB),$(@D)/final),extract)
 
 $(BUILD_DIR)/stamps/gds: $(FINAL_DEF) FORCE
@@ -133,12 +148,12 @@ TIMING_RUN = TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subs
 closing-timing: $(TIMING_SUMMARIES)
 	@cat $^
 
-$(TIMING_DIR)/empty_%_summary.txt: $(FINAL_DB) flow/closing_timing.tcl constraints/func.sdc constraints/shift.sdc
+$(TIMING_DIR)/empty_%_summary.txt: $(FINAL_DB) flow/closing_timing.tcl flow/corner_liberty.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(@D)
 	@TIMING_TAG=empty TIMING_SPEF=$(FINAL_SPEF) $(TIMING_RUN) > $(@D)/empty_$*.log 2>&1 || \
 		{ tail -5 $(@D)/empty_$*.log; exit 1; }
 
-$(TIMING_DIR)/filled_%_summary.txt: $(FINAL_DB) flow/closing_timing.tcl constraints/func.sdc constraints/shift.sdc
+$(TIMING_DIR)/filled_%_summary.txt: $(FINAL_DB) flow/closing_timing.tcl flow/corner_liberty.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(@D)
 	@TIMING_TAG=filled TIMING_SPEF=$(FINAL_FILLED_SPEF) $(TIMING_RUN) > $(@D)/filled_$*.log 2>&1 || \
 		{ tail -5 $(@D)/filled_$*.log; exit 1; }

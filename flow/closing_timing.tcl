@@ -1,6 +1,7 @@
 # Closing timing report
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/corner_liberty.tcl
 set corner $::env(TIMING_CORNER)
 set mode $::env(TIMING_MODE)
 set output $::env(TIMING_OUTPUT)
@@ -9,29 +10,8 @@ file mkdir $output
 # Read one corner and one mode alone
 # The port budgets count from the mean register clock arrival of the corner
 # loaded, so a session with several corners would move them.
-source $platform/liberty_suppressions.tcl
 set tag $::env(TIMING_TAG)
-set copies $output/liberty/${tag}_${mode}_$corner
-file mkdir $copies
-foreach file [corner_views $corner] {
-    # Read the clock gates' arcs without their condition on ENA and SE
-    # With the condition, OpenSTA passes no edge through a gate whose enable
-    # is held, and the scan mode then lost 3 to 10 ps against sign-off, which
-    # times those arcs.
-    if {[string match *_SEQ_* [file tail $file]]} {
-        set channel [open $file]
-        set text [read $channel]
-        close $channel
-        set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
-        set file $copies/[file tail $file]
-        set channel [open $file w]
-        puts -nonewline $channel $text
-        close $channel
-        puts "Closing timing: $count clock gate conditions dropped in [file tail $file]"
-    }
-    read_liberty $file
-}
-read_liberty $sram_liberty
+read_corner_liberty $corner $output/liberty/${tag}_${mode}_$corner
 read_db $::env(TIMING_DB)
 read_spef $::env(TIMING_SPEF)
 set ::clock_tree_built 1
