@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Threshold swap stage (flow/threshold_swap.tcl): pick the swaps at the slow
-# corner on the filled extraction, then on the empty one, then swap back what
+# corner on the filled extraction, then on the empty one, for slew, setup and
+# late register clocks, then swap back what
 # shortens hold at the fast corner, in both modes and on both extractions.
 # Each step is an OpenROAD session of its own, with one corner, one mode and
 # one extraction loaded.
@@ -18,9 +19,11 @@ rm -rf "$work"
 mkdir -p "$work"
 list=$work/swaps.txt
 
-# Margins: a pick clears 10 ps under the 320 ps slew limit and 5 ps of setup;
-# a swapped cell whose pins keep less than 3 ps of hold is swapped back
-export SWAP_LIST=$list SWAP_SLEW_MARGIN=10 SWAP_SETUP_MARGIN=5 SWAP_HOLD_MARGIN=3
+# Margins: a pick clears 10 ps under the 320 ps slew limit and 5 ps of setup,
+# and brings every register's clock within 45 ps after the mean arrival (the
+# registers on port paths must stand within 47.6 ps, 5% of the period); a
+# swapped cell whose pins keep less than 3 ps of hold is swapped back
+export SWAP_LIST=$list SWAP_SLEW_MARGIN=10 SWAP_SETUP_MARGIN=5 SWAP_HOLD_MARGIN=3 SWAP_LATE_WINDOW=45
 
 step=0
 db=$input

@@ -14,6 +14,11 @@
 # such pin or path is left or no cell can be swapped. Writes the swaps to
 # SWAP_LIST and the database to SWAP_OUTPUT.
 #
+# Then, with SWAP_LATE_WINDOW set, the pick swaps the clock driver of every
+# register whose clock arrives more than that window after the mean arrival
+# at the core clock's registers, since the port budgets count from that mean
+# and the registers on port paths must stand within 5% of the period of it.
+#
 # SWAP_STEP check: at the fast corner in mode SWAP_MODE, swap back every swapped cell that lies on a hold path with
 # less than SWAP_HOLD_MARGIN of slack, rewrite SWAP_LIST and SWAP_OUTPUT.
 #
@@ -60,30 +65,35 @@ proc faster_master {master} {
     return $other
 }
 
-# Return 1 for a cell that may be swapped: no macro and no cell that drives
-# a clock net, whose delay would move the clock tree. A register may be
-# swapped, since its clock pin only loads the tree. A clock gate may be
-# swapped only as the end of a gating check (gate 1), where the data path
-# before it has no cell left to swap; that moves the clock of its registers,
+# Return 1 for a cell that drives a clock net: a clock buffer, inverter or gate
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL" && $net ne "" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Return 1 for a cell that may be swapped: no macro, and a cell that drives a
+# clock net only when asked for (clock 1). A register may be swapped, since
+# its clock pin only loads the tree. A clock driver is swapped only as the
+# end of a gating check whose data path has no cell left to swap, or as the
+# last driver of a late register; that moves the clock of its registers,
 # which the check step times for hold.
-proc swappable {inst {gate 0}} {
+proc swappable {inst {clock 0}} {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         return 0
     }
-    if {[string match ICG* [$master getName]]} {
-        return $gate
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL" && $net ne "" && [$net getSigType] eq "CLOCK"} {
-            return 0
-        }
+    if {[string match ICG* [$master getName]] || [drives_clock $inst]} {
+        return $clock
     }
     return 1
 }
 
-# Return the registers whose clock passes through a clock gate's output,
+# Return the registers whose clock passes through a clock driver's output,
 # through clock buffers and inverters
 proc gated_registers {gate} {
     set registers {}
@@ -165,9 +175,9 @@ proc driver_of {iterm} {
 }
 
 # Swap one instance to its SLVT twin; return 1 if it was swapped
-proc swap_fast {inst reason {gate 0}} {
+proc swap_fast {inst reason {clock 0}} {
     global swaps
-    if {$inst eq "" || ![swappable $inst $gate]} {
+    if {$inst eq "" || ![swappable $inst $clock]} {
         return 0
     }
     set master [$inst getMaster]
@@ -266,6 +276,66 @@ if {$step eq "pick"} {
             break
         }
     }
+    # Swap the last clock driver of each register clocked late against the
+    # mean of the core clock's registers (macros left out)
+    if {[info exists ::env(SWAP_LATE_WINDOW)]} {
+        set window $::env(SWAP_LATE_WINDOW)
+        for {set pass 1} {$pass <= 3} {incr pass} {
+            set arrivals {}
+            foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm eq "NULL" || $iterm eq "" || [[[$iterm getInst] getMaster] isBlock]} {
+                    continue
+                }
+                set arrival [get_property $pin arrival_max_rise]
+                if {![string is double -strict $arrival]} {
+                    error "threshold swap: [get_full_name $pin] has no clock arrival"
+                }
+                lappend arrivals [list $iterm $arrival]
+            }
+            set total 0.0
+            set latest 0.0
+            foreach item $arrivals {
+                set total [expr {$total + [lindex $item 1]}]
+                set latest [expr {max($latest, [lindex $item 1])}]
+            }
+            set mean [expr {$total / [llength $arrivals]}]
+            puts [format "Threshold swap: clock pass %d, %d registers, mean arrival %.1f ps, latest %+.1f ps, window %s ps" \
+                $pass [llength $arrivals] $mean [expr {$latest - $mean}] $window]
+            # Walk up from the register through its clock drivers to the
+            # first one that has a faster twin, at most four levels
+            set drivers {}
+            foreach item $arrivals {
+                lassign $item iterm arrival
+                if {$arrival - $mean <= $window} {
+                    continue
+                }
+                set driver [driver_of $iterm]
+                for {set level 0} {$level < 4 && $driver ne ""} {incr level} {
+                    if {[faster_master [$driver getMaster]] ne ""} {
+                        dict set drivers [$driver getName] [format "%s %+.1f ps" [$iterm getName] [expr {$arrival - $mean}]]
+                        break
+                    }
+                    set clock_input ""
+                    foreach input [$driver getITerms] {
+                        if {[$input getIoType] eq "INPUT" && [$input getNet] ne "NULL"
+                            && [[$input getNet] getSigType] eq "CLOCK"} {
+                            set clock_input $input
+                        }
+                    }
+                    set driver [expr {$clock_input eq "" ? "" : [driver_of $clock_input]}]
+                }
+            }
+            set swapped 0
+            dict for {name late} $drivers {
+                incr swapped [swap_fast [$block findInst $name] "late clock at $late, $tag tracks" 1]
+            }
+            if {$swapped == 0} {
+                break
+            }
+        }
+    }
+
     # Report at the kit's limit
     set_max_transition 320 [current_design]
     summary "after picking"
@@ -279,8 +349,8 @@ if {$step eq "pick"} {
     summary "before the hold check"
     foreach name [dict keys $swaps] {
         set inst [$block findInst $name]
-        # The cell's own signal pins, and for a clock gate the outputs of the
-        # registers that it clocks
+        # The cell's own signal pins, and for a clock driver the outputs of
+        # the registers that it clocks
         set checked {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -288,7 +358,7 @@ if {$step eq "pick"} {
                 lappend checked $iterm
             }
         }
-        if {[string match ICG* [[$inst getMaster] getName]]} {
+        if {[drives_clock $inst]} {
             foreach register [gated_registers $inst] {
                 foreach iterm [$register getITerms] {
                     if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
