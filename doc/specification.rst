@@ -503,8 +503,13 @@ functional mode, on the filled and then on the empty extraction, the
 driver of every pin within 10 ps of the 320 ps slew limit and every cell
 on the worst path to every endpoint within 5 ps of setup. A clock gate at
 the end of a gating check is swapped only once no cell on the data paths
-is left to swap; this moves the clock of its registers by a few ps, which
-the clock report measures. Clock buffers are never swapped. At FF in both
+is left to swap. The registers on port paths must stand within 5% of the
+period (47.6 ps) of the mean clock arrival, and the filled tracks slow
+some leaf branches, so every register clocked more than 45 ps after the
+mean of the core clock's registers at SS has the nearest clock driver
+above it that has a faster twin swapped, at most four levels up. Both
+moves shift the clock of some registers by a few ps, which the clock
+report measures. At FF in both
 modes and on both extractions, a swapped cell whose own pins, or for a
 clock gate the outputs of its registers, keep less than 3 ps of hold is
 swapped back (record *Threshold swap*).
