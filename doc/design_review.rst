@@ -142,10 +142,12 @@ and test names are runs of the testbench.
        timed by the sign-off command (``make filled-timing``), and timing is
        closed on both.
      - ``make filled-timing`` and ``make closing-timing``; the ECO repairs
-       on the filled extraction (records *Scan enable tree* and
-       *Sign-off and release 1.0 of the repaired block*). Open: setup at
-       SS in the functional mode misses by 11.8 ps on the filled copy;
-       hold and every other mode and corner are met on both copies
+       on the filled extraction, and the threshold swap after the last
+       router pass picks on it too (records *Scan enable tree*,
+       *Threshold swap* and *Sign-off of the threshold-swapped block*).
+       Closed: setup, hold, slew and the port-register clock window are
+       met in both modes at SS, TT and FF on both copies (filled setup at
+       SS +3.3 ps)
    * - S3
      - After a core reset the write port accepted entries that the
        required clear then erased.

@@ -219,7 +219,7 @@ constraints add because the SRAM has a typical view only. ``make
 check-timing-model`` holds each model to the block's own timing on the same
 netlist and parasitics, to within 1% or 0.5 ps on setup and 1% or 3 ps on
 outputs. The output tables came out 0.8 to 2.8 ps earlier than the block at
-5 fF in that check on the build of commit 7d2e902, because they leave out
+5 fF in that check on the build of commit fe7eb33, because they leave out
 the port wire's own capacitance.
 
 The hand-off SDC for ``func`` and ``shift`` is the block's own constraints
@@ -320,25 +320,26 @@ Figures of the current build
 ----------------------------
 
 Every figure below was measured on the routed database of the run in
-record *Sign-off and release 1.0 of the repaired block* (build of commit
-7d2e902). Update this section whenever the routed block changes.
+record *Sign-off of the threshold-swapped block* (clean build of commit
+fe7eb33). Update this section whenever the routed block changes.
 
 ================================== ==================================
 figure                             value
 ================================== ==================================
 static IR drop, worst rail         2.57% (18.0 mV) at 87.2 mW
 share of the 3% left to your grid  0.43% (3.0 mV)
-setup slack, func, SS / TT / FF    +17.3 / +127.0 / +183.4 ps
-hold slack, func, SS / TT / FF     +20.8 / +14.0 / +6.6 ps
-the same, reserved tracks filled   setup -11.8 / +107.3 / +165.4 ps,
-                                   hold +22.5 / +15.7 / +3.2 ps
-mean register clock arrival,       ``core_clk`` 302.0 / 225.5 / 182.9 ps,
+setup slack, func, SS / TT / FF    +19.1 / +129.6 / +185.4 ps
+hold slack, func, SS / TT / FF     +20.7 / +13.8 / +6.8 ps
+the same, reserved tracks filled   setup +3.3 / +107.9 / +167.1 ps,
+                                   hold +21.7 / +14.2 / +3.2 ps
+mean register clock arrival,       ``core_clk`` 301.8 / 225.4 / 182.9 ps,
 SS / TT / FF (sign-off command)    ``mgmt_clk`` 65.5 / 48.4 / 39.3 ps
-core clock skew, insertion at SS   72.2 ps, 346.7 ps from the pin
+core clock skew, insertion at SS   66.0 ps, 340.5 ps from the pin
                                    (``make check-clock``, with the
                                    5% derate and the driving cell)
-SRAM clocks against the mean       63.5 ps before to 15.9 ps after
-register at SS                     (``make sram-clock-report``)
+SRAM clocks against the mean       63.3 ps before to 16.0 ps after
+register at SS                     (``make sram-clock-report``, filled
+                                   tracks)
 ================================== ==================================
 
 The pin map is printed by ``make integration-figures``, and the chain
@@ -349,11 +350,10 @@ without the OCV derate, as the models carry them.
 Open items
 ----------
 
-* The block is not signed off. One pin is over the slew limit at SS
-  (336.2 ps against 320 ps). With every reserved track filled, setup at
-  SS misses by 11.8 ps on paths from ``scan_enable`` and from the core
-  reset register to clock gates. Your scan enable must reach the block
-  with the 381 ps budget of the constraints.
+* With every reserved track filled, setup at SS is met by 3.3 ps, on
+  paths from ``scan_enable`` to clock gates at the east end. Your scan
+  enable must reach the block within the 381 ps budget of the
+  constraints.
 * Four clock trunk nets keep 15 wire shapes below M6 beyond the 1 um of
   pin access.
 * Along the supply straps 66 reserved M6 tracks and 302 reserved M7

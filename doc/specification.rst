@@ -458,19 +458,20 @@ east and west along the north band on M6 and drops on M7 into each logic
 column and the west region. Leaf nets use M2 to M5. The targets at the slow
 corner are 80 ps of skew and 350 ps of insertion delay. Clock buffers and
 gates are LVT, because an RVT tree would exceed the 350 ps insertion
-target.
+target; the threshold swap after routing moves a few of them to SLVT
+(section "Clock tree", last paragraph).
 
 Each SRAM takes its clock from a copy of the tree buffer that, by the
 placement estimate, clocks it about 40 ps ahead of the mean register
 arrival, which helps both its 50 ps hold and the read stage at the cost
 of the address path. On the routed block the SRAM clocks land from
-63.5 ps before to 15.9 ps after the mean register
+63.3 ps before to 16.0 ps after the mean register
 arrival at SS. That window is accepted rather than trimmed to 40 ps,
 because every SRAM keeps positive setup slack on both its address side
 (at least 18.5 ps) and its read side (at least 15.7 ps) at
 SS, and positive hold at its inputs (at least 9.8 ps) at FF, with
 the reserved tracks filled (``make sram-clock-report``, record *Sign-off
-and release 1.0 of the repaired block*).
+of the threshold-swapped block*).
 
 Every clock gate that clocks more than 24 registers, or registers more
 than 40 um apart, is copied by location before the tree is built, and

@@ -173,9 +173,18 @@ record gives the kit deck's result.
      - 0
      - 0 router markers, 0 DRC; 1 pin over the slew limit
      - 9,922
+   * - threshold swap, clean build
+     - 011e9fd to the last ECO round, fe7eb33 from the threshold swap on
+     - GDS, hand-off views, the whole sign-off and the release run
+     - +19.1 (+3.3 with the reserved tracks filled)
+     - 0 (0 filled)
+     - +6.8 (+3.2 filled)
+     - 0
+     - 0 router markers, 0 DRC; no slew, capacitance or fanout miss
+     - 9,922
 
 ``runs/signoff.csv`` holds the main figures of the whole sign-off run of
-record *Sign-off and release 1.0 of the repaired block*, written by
+record *Sign-off of the threshold-swapped block*, written by
 ``signoff run --record``. Later runs are compared with it.
 
 Records:
@@ -198,3 +207,5 @@ Records:
 * *Sign-off of the closed block*
 * *Scan enable tree*
 * *Sign-off and release 1.0 of the repaired block*
+* *Threshold swap*
+* *Sign-off of the threshold-swapped block*

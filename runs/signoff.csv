@@ -6,11 +6,11 @@ exact_match_table,core_area_um2,40605.6
 exact_match_table,die_area_um2,42982
 exact_match_table,excepted_endpoints,486
 exact_match_table,exceptions,9
-exact_match_table,hold_slack_ns,0.006553
+exact_match_table,hold_slack_ns,0.006785
 exact_match_table,max_delays_ns,0.952
 exact_match_table,period_ns,0.952
-exact_match_table,power_mw,87.1995
-exact_match_table,setup_slack_ns,0.017309
+exact_match_table,power_mw,87.2107
+exact_match_table,setup_slack_ns,0.019132
 exact_match_table,synth_cells,48975
 exact_match_table,timed_endpoints,54455
 exact_match_table,wire_length_um,645100

@@ -30,33 +30,25 @@ the registers, clock gates and SRAMs in blue.*
 ## Status
 
 The block is routed, streamed to GDS, its hand-off views are built and
-checked, and the whole sign-off has been run on it. It is not signed off.
-The last whole run, on the build of commit 7d2e902, gave SIGNOFF FAIL
-with 28 checks passing and one failing, `electrical`, on one slew pin
-(the run read the pending list from before that pin was listed).
-Setup and hold are met in both modes at every corner with the reserved
-tracks empty, and routing, DRC, LVS, IR drop, the clock checks, the
-hand-off views and every functional check pass. What is open:
-
-- one pin over the slew limit at SS, 336.2 ps against 320 ps
-  (`_61982_/B`), left by the ECO round after the last router pass;
-- with every reserved M6 and M7 track filled, setup at SS in the
-  functional mode misses by 11.8 ps (12 endpoints), on the scan enable and
-  core reset trees' paths to clock gates;
-- the clock trunk keeps 15 shapes in 4 nets below M6 beyond pin access
-  (from 373 in 257 nets), after the last router pass redrew some of it.
-
-Release 1.0 is made with these items listed; it is not a sign-off pass
-(section "Release 1.0").
+checked, and the whole sign-off has been run on it from a clean checkout.
+`make signoff SIGNOFF_FLAGS=--record` on the clean build of commit fe7eb33
+gave SIGNOFF PASS, with 29 checks passing and none failing (section
+"Release 1.0" gives the release run). Setup and
+hold are met in both modes at every corner with the reserved tracks empty
+and filled, no pin is over a slew, capacitance or fanout limit, and
+routing, DRC, LVS, IR drop, the clock checks, the hand-off views and every
+functional check pass. What is open is the project's own
+manufacturability rule for the clock trunk: 15 shapes in 4 trunk nets lie
+below M6 beyond pin access (from 373 in 257 nets), after the last router
+pass redrew some of the trunk (section "Open items").
 
 The figures below come from the build described in the run record
-"Sign-off and release 1.0 of the repaired block": a clean checkout with
-an empty build folder, 4 threads up to placement and 8 from global
-routing on. Synthesis to detailed routing ran at commit 0c01140; the ECO,
-the last router pass and ECO round, the views and `make signoff
-SIGNOFF_FLAGS=--record` ran at commit 7d2e902 on those stages, whose
-inputs are the same, with the views committed in 4648b92 and the pending
-list of 07200bd.
+"Sign-off of the threshold-swapped block": a clean checkout with an empty
+build folder, 4 threads up to placement and 8 from global routing on,
+`make signoff SIGNOFF_FLAGS=--record` started at commit 011e9fd and, before
+its threshold swap stage, brought to commit fe7eb33, which changes only
+that stage's scripts, the documents and the committed hand-off views;
+none of the earlier stages' inputs differ.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -64,17 +56,18 @@ list of 07200bd.
 | die area (outline at RTL freeze) | at most 42,983 um2 | 42,982 um2, 431.616 x 99.584 um | sign-off, goals |
 | lookups per us (testbench workload) | at least 980 | 984.8 | sign-off, bench |
 | latency | at most 9 cycles | 7 | testbench, every result |
-| setup slack, func, SS / TT / FF | met | +17.3 / +127.0 / +183.4 ps | sign-off; `make closing-timing` |
-| hold slack, func, SS / TT / FF | met | +20.8 / +14.0 / +6.6 ps | sign-off |
-| setup and hold slack, shift, SS / TT / FF | met | setup +501.7 / +622.8 / +689.0 ps, hold +22.8 / +14.0 / +6.6 ps | sign-off |
-| the same with the reserved tracks filled | met | func setup -11.8 / +107.3 / +165.4 ps, hold +22.5 / +15.7 / +3.2 ps; shift setup +464.0 / +596.5 / +669.4 ps | `make filled-timing` (sign-off command, filled copy) |
+| setup slack, func, SS / TT / FF | met | +19.1 / +129.6 / +185.4 ps | sign-off; `make closing-timing` |
+| hold slack, func, SS / TT / FF | met | +20.7 / +13.8 / +6.8 ps | sign-off |
+| setup and hold slack, shift, SS / TT / FF | met | setup +501.8 / +622.6 / +689.3 ps, hold +22.7 / +14.0 / +6.8 ps | sign-off |
+| the same with the reserved tracks filled | met | func setup +3.3 / +107.9 / +167.1 ps, hold +21.7 / +14.2 / +3.2 ps; shift setup +463.4 / +595.1 / +669.5 ps, hold as func | `make filled-timing` (sign-off command, filled copy) |
 | flow timing against sign-off | same figures | equal to 0.1 ps in every mode and corner, empty and filled | `make closing-timing` |
-| slew, capacitance, fanout | Liberty and SDC limits | 1 pin over at SS, 336.2 ps against 320 ps (3 pins, worst 341.1 ps, filled); capacitance and fanout met | sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | met at every corner, empty and filled (was 1 pin at 336.2 ps, 3 filled, before the threshold swap) | sign-off |
 | global route overflow, router markers, DRC | 0 | 0 overflow, 0 router markers, 0 DRC violations | flow log, sign-off |
 | static IR drop | 3% per rail | 2.57% (18.0 mV), 87.2 mW | sign-off, workload activity |
-| core clock skew, insertion at SS | 80 ps, 350 ps | 72.2 ps, 346.7 ps from the pin (65.1 ps skew in the sign-off figures) | `make check-clock` on extracted wires |
-| SRAM clocks against the mean register | window in the specification | 63.5 ps before to 15.9 ps after, each SRAM with positive setup and hold slack | `make sram-clock-report` |
-| SLVT share | at most 32% | 3.17% (1,955 of 61,575 cells) | `make check-cells` |
+| registers on port paths against the mean clock arrival | within 5% of the period (47.6 ps) | 35.7 ps empty, 41.1 ps filled (47.9 ps filled before the threshold swap) | sign-off |
+| core clock skew, insertion at SS | 80 ps, 350 ps | 66.0 ps, 340.5 ps from the pin (59.2 ps skew in the sign-off figures) | `make check-clock` on extracted wires |
+| SRAM clocks against the mean register | window in the specification | 63.3 ps before to 16.0 ps after (filled tracks), each SRAM with positive setup and hold slack | `make sram-clock-report` |
+| SLVT share | at most 32% | 3.26% (2,006 of 61,575 cells) | `make check-cells` |
 | utilization | 50% at RTL freeze | 49.1% placed, 52.5% routed | `make check-floorplan`, sign-off |
 | clock trunk on M6 and M7 apart from pin access | 0 shapes beyond 1 um of a pin | 15 shapes in 4 nets (373 in 257 nets before the trunk was routed alone; 2 nets before the last router pass) | `make check-manufacturing` |
 | padding, reserved tracks | clean | clean: 43,977 padded cells, 65,890 M6 and M7 shapes, none on a reserved track | `make check-manufacturing` |
@@ -82,7 +75,7 @@ list of 07200bd.
 | mutants caught | 85% of 30, 70% of 20 control | 100%, 100% | sign-off |
 | line and branch coverage | 90% | 99.47%, 99.06% | sign-off |
 | east-west wires at the worst macro-pair cut | under 60% of free tracks | 89.6% (column 1 to 2, at placement), no global-route overflow | placement cut report |
-| CI time | about 20 minutes | 14.4 minutes at 4 threads (15 passed, 0 failed) | `.ci/run` on a clean clone of 7d2e902, empty HOME |
+| CI time | about 20 minutes | 17.4 minutes at 4 threads (15 passed, 0 failed), beside a layout build | `.ci/run` on a clean clone of fe7eb33, empty HOME |
 
 Every figure names its run. The run records in `runs/` give the tool
 lines behind them.
@@ -99,7 +92,7 @@ the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with
 |---|---|
 | `make ci` | the landing checks below; this is the test command |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage into `build/` |
-| `make clock`, `make global-route`, `make route`, `make eco`, `make gds` | clock trees, routing (the clock trunk alone first, then the logic round it), the timing ECO in rounds on the extraction with the reserved tracks filled, a last router pass with the trunk released and one more ECO round on its wires, and the GDS |
+| `make clock`, `make global-route`, `make route`, `make eco`, `make gds` | clock trees, routing (the clock trunk alone first, then the logic round it), the timing ECO in rounds on the extraction with the reserved tracks filled, a last router pass with the trunk released and one more ECO round on its wires, the threshold swap of cells short of slew, setup or clock arrival to their SLVT twins without any wire change, and the GDS |
 | `make closing-timing` | each mode and corner timed in a session of its own on the flow's extraction, with the reserved tracks empty and filled, as the sign-off command times them |
 | `make sram-clock-report` | each SRAM's clock arrival against the mean register, with the slack of its paths |
 | `make picture`, `make clock-picture` | the routed layout and the clock nets alone, as in `doc/images/` |
@@ -131,9 +124,10 @@ do not depend on each other run side by side in lanes sized so that no
 more than `THREADS` threads are busy, and every check after placement reads
 the database that the place step built. Each step keeps its log in
 `build/ci/`. The run ends with the time of each step and a line of the form
-`N passed, N failed`. It took 14.4 minutes at 4 threads on a clean clone of
-commit 7d2e902 through `.ci/run` with an empty HOME (15 passed, 0 failed),
-of which placement took 7.0 minutes.
+`N passed, N failed`. It took 17.4 minutes at 4 threads on a clean clone of
+commit fe7eb33 through `.ci/run` with an empty HOME (15 passed, 0 failed),
+of which placement took 8.7 minutes, while a layout build shared the
+machine; alone, on commit 7d2e902, it took 14.4 minutes.
 
 ## RTL freeze
 
@@ -165,32 +159,18 @@ The outline at RTL freeze is die 431.616 x 99.584 um (42,982 um2), core
 
 ## Open items
 
-Each is in `signoff/pending` with its figure, except the last four, which
-no check judges.
+The first is in `signoff/pending` as a row of the project's own; the
+others no check judges.
 
-- Slew: `_61982_/B` at 336.2 ps against 320 ps at SS, in both modes (net
-  `_27193_`, an AND3x1 driving 20.4 fF over about 42 um in the way pick).
-  The ECO round after the last router pass counted 3 slew or capacitance
-  misses on its filled extraction and left this net unchanged; why was not
-  found. In a probe, the SLVT AND3x1 (same footprint and pins) as driver
-  cleared the pin without any wire change; a scripted swap stage on the
-  routed database is the next step.
-- Setup with the reserved tracks filled: -11.8 ps at SS in the functional
-  mode, 12 endpoints, on the paths from `scan_enable` through about 300 um
-  of buffer tree to the SE pins of the clock gates at the east end, and
-  from the core reset register through its fanout tree to the key gates'
-  ENA in column 2. Both end on clock gates clocked 135 ps before the mean
-  register arrival that the port budget counts from. Three attempts are
-  in the record "Scan enable tree": repair on the filled extraction
-  (-100.1 to -24.9 ps), the management branch and strengthened scan enable
-  tree, and a repair round on the final wires, which found no move. The
-  filled copy also has three pins over the slew limit (worst 341.1 ps).
 - Clock trunk layers: 15 shapes in 4 nets below M6 beyond the 1 um of pin
   access, 11 of them in `clknet_0_u_key_input.g_mask[6].mask_clk_split1`.
   The trunk passes left 2 nets and the last router pass, which mends the
-  logic's spacing against the trunk, redrew wires of 2 more. The
+  logic's spacing against the trunk, redrew wires of 2 more. Two of the
+  four are M2 joins of about 1.1 um between a clock gate's output and the
+  buffer beside it, 1.04 and 1.13 um from the nearer pin. The
   manufacturability check's fault target fails with it, because its clock
-  case needs a clean trunk (run record "Clock trunk layers").
+  case needs a clean trunk (run record "Clock trunk layers", whose six
+  routing attempts took the count from 373 shapes in 257 nets to this).
 - The reserved track beside each 0.16 um M6 or M7 supply strap cannot take
   a minimum-width wire along the strap (72 nm of spacing needed, 32 nm
   left): 66 of 389 M6 tracks and 302 of 1,686 M7 tracks (integration
@@ -199,8 +179,13 @@ no check judges.
   tracks at placement, over the aim of 60%. Global routing has no
   overflow there, and the routed block has no router marker or DRC
   violation.
-- Core clock insertion is 346.7 ps against 350 ps at SS with the reserved
-  tracks empty, so little is left.
+- Setup at SS with the reserved tracks filled is +3.3 ps, held by 51
+  cells swapped to SLVT after the last router pass (8 of them clock gates
+  and 13 clock drivers); the margin is small, and the chip's own wires on
+  the reserved tracks are modelled as grounded wires (specification,
+  section "Timing budgets").
+- Core clock insertion is 340.5 ps against 350 ps at SS with the reserved
+  tracks empty.
 - Flat timing across a hierarchy does not apply: the block is one flat
   level.
 - Figures for paths and power through the SRAMs are estimates, because
@@ -208,17 +193,10 @@ no check judges.
 
 ## Release 1.0
 
-Release 1.0 is commit 07200bd, with the items under "Open items" listed:
-it is not a sign-off pass. In a clean checkout, brought from 4648b92 to
-07200bd between the two runs (07200bd changes only `signoff/pending`), with
-the build of the run record "Sign-off and release 1.0 of the repaired block",
-`make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF FAIL (28 checks
-passing, `electrical` failing on one slew pin; that run read the pending
-list of 4648b92, before the pin was listed), and `signoff run
-signoff/exact_match_table.toml --release` gave SIGNOFF FAIL with 29
-checks passing and `electrical` failing, since a release run accepts no
-open row. `runs/signoff.csv` holds the figures of the `--record` run,
-which the release run matched. The run record gives each hand-off view's
-size and SHA-256 (`make handoff-manifest`); the text views are the ones
-committed in `handoff/`, which every whole sign-off run compares with the
-views it finds built (`rebuilt` passed in both runs).
+Release 1.0 is made from the clean build of the run record "Sign-off of
+the threshold-swapped block", with `signoff run
+signoff/exact_match_table.toml --release` run on it once the checkout
+holds the commit that records that build's `--record` figures in
+`runs/signoff.csv`. Its verdict is added here when that run has ended.
+The only open item, the clock trunk rule, is the project's own and is
+listed under "Open items".
