@@ -145,8 +145,17 @@ clock trunk rule (below) and on ``scan-shift-routed``, whose clock gate
 models lacked the SLVT ICGx2; with that model added (commit dc80bd1),
 ``make scan-shift-routed`` on the same build passed.
 
-The release run on this build is given in the README, section
-"Release 1.0".
+With the checkout brought to commit d0d1bc3, which adds this build's
+``runs/signoff.csv``, the documents and the SLVT clock gate's simulation
+model:
+
+.. code-block:: text
+
+   signoff run signoff/exact_match_table.toml --release -j 6 --out build/signoff/release:
+   SIGNOFF PASS exact_match_table: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The release run took 1,026 s; its ``record`` check passed, so its figures
+equal those of the ``--record`` run. Release 1.0 is commit d0d1bc3.
 
 Own checks on the same build
 ----------------------------

@@ -32,8 +32,8 @@ the registers, clock gates and SRAMs in blue.*
 The block is routed, streamed to GDS, its hand-off views are built and
 checked, and the whole sign-off has been run on it from a clean checkout.
 `make signoff SIGNOFF_FLAGS=--record` on the clean build of commit fe7eb33
-gave SIGNOFF PASS, with 29 checks passing and none failing (section
-"Release 1.0" gives the release run). Setup and
+gave SIGNOFF PASS, with 29 checks passing and none failing, and the
+release run on commit d0d1bc3 gave SIGNOFF PASS (section "Release 1.0"). Setup and
 hold are met in both modes at every corner with the reserved tracks empty
 and filled, no pin is over a slew, capacitance or fanout limit, and
 routing, DRC, LVS, IR drop, the clock checks, the hand-off views and every
@@ -41,6 +41,11 @@ functional check pass. What is open is the project's own
 manufacturability rule for the clock trunk: 15 shapes in 4 trunk nets lie
 below M6 beyond pin access (from 373 in 257 nets), after the last router
 pass redrew some of the trunk (section "Open items").
+In that run `make signoff` exited with status 1, because the project's
+own `make checks` failed on that rule and on `scan-shift-routed`, whose
+clock gate models lacked the SLVT ICGx2 that the threshold swap places;
+with the model added (commit dc80bd1) the scan shift passed on the same
+build, and its fault copies failed.
 
 The figures below come from the build described in the run record
 "Sign-off of the threshold-swapped block": a clean checkout with an empty
@@ -193,10 +198,15 @@ others no check judges.
 
 ## Release 1.0
 
-Release 1.0 is made from the clean build of the run record "Sign-off of
-the threshold-swapped block", with `signoff run
-signoff/exact_match_table.toml --release` run on it once the checkout
-holds the commit that records that build's `--record` figures in
-`runs/signoff.csv`. Its verdict is added here when that run has ended.
-The only open item, the clock trunk rule, is the project's own and is
-listed under "Open items".
+Release 1.0 is commit d0d1bc3. On the clean build of the run record
+"Sign-off of the threshold-swapped block", with the checkout brought to
+d0d1bc3 (which adds only `runs/signoff.csv` from that build's `--record`
+run, the documents and the SLVT clock gate's simulation model to
+fe7eb33), `signoff run signoff/exact_match_table.toml --release` gave
+SIGNOFF PASS with 30 checks passing (not applicable: frozen, antenna,
+levels, faults) in 1,026 s at `-j 6`. Its figures equal those in
+`runs/signoff.csv` (setup +19.1 ps, hold +6.8 ps, 87.2 mW, 48,975
+synthesized cells), and `rebuilt` passed: the text views in `handoff/`
+equal the views of that build. The run record gives each hand-off view's
+size and SHA-256 (`make handoff-manifest`). The project's own clock trunk
+rule stays open (section "Open items"); no sign-off item is pending.
