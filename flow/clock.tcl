@@ -141,6 +141,47 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
     -sink_clustering_enable -no_insertion_delay -apply_ndr none -dont_use_dummy_load
 
+# Swap the clock gates and upper tree buffers to SLVT
+# Every clock gate, and every buffer that drives another clock buffer or
+# gate, becomes SLVT, and the leaf buffers stay LVT. With the trunk on the
+# middle tracks an LVT tree came out at about 359 ps of insertion against the
+# 350 ps limit, and the levels above the leaves carry most of that delay.
+# The leaves stay LVT so that the threshold swap stage can still speed up
+# the clock of a late register group.
+set upper_buffers 0
+set upper_gates 0
+set pending [lmap port {core_clk mgmt_clk} {[$block findBTerm $port] getNet}]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set upper 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set upper 1
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(ICG.*)_ASAP7_75t_L$} $master -> base]} {
+            $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+            incr upper_gates
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    set driver [$net getFirstOutput]
+    if {$upper && $driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {[regexp {^(BUF.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} {
+            $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+            incr upper_buffers
+        }
+    }
+}
+puts "Swapped $upper_gates clock gates and $upper_buffers upper clock tree buffers to SLVT"
+
 # Collect the buffers of the ungated core_clk tree
 proc ungated_buffers {block port} {
     set buffers {}
