@@ -165,9 +165,9 @@ while {[llength $pending]} {
             $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
             incr upper_gates
         }
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                lappend pending [$term getNet]
             }
         }
     }
