@@ -540,14 +540,14 @@ M5 are obstructed everywhere except in a window of half the pin-access
 distance around each trunk pin, and trunk nets that still leave a shape
 below M6 beyond pin access are routed again with only their own windows
 open. The routed trunk is then held as fixed wiring while the logic is
-routed, and the ECO holds it the same way (record *Clock trunk layers*).
-A last detailed routing pass after the ECO runs with the trunk released,
-so that the router judges the spacing between logic wires and trunk
-wires, which it does not do against held wiring; that pass may redraw
-trunk wires next to the places it mends. Since its new wires were not
-judged by the ECO, one more ECO round follows on their extraction and
-routes what it changes with the trunk released as well (record *Scan
-enable tree*).
+routed, and every ECO round holds it the same way (record *Clock trunk
+layers*). The router keeps only the plain spacing to held wiring and not
+the kit's end-of-line and corner rules, so each held trunk shape is grown
+by an obstruction that only the logic sees: 64 nm along the wire and one
+pitch across on M4 and M5, 20 nm along it on M2 and M3, and along it to
+40 nm on M6 and M7. No routing pass releases the trunk, and a trunk pass
+that leaves a router violation is replaced by the pass before it (record
+*Power grid ladders and trunk keep-out*).
 
 A clock gate often drives one buffer whose input stands about 1.1 um from
 the gate's output, and the router joins such a pair on M2 straight through
