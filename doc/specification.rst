@@ -509,10 +509,15 @@ Clock tree
 The ``core_clk`` root is at the middle of the north edge. The trunk runs
 east and west along the north band on M6 and drops on M7 into each logic
 column and the west region. Leaf nets use M2 to M5. The targets at the slow
-corner are 80 ps of skew and 350 ps of insertion delay. Clock buffers and
-gates are LVT, because an RVT tree would exceed the 350 ps insertion
-target; the threshold swap after routing moves a few of them to SLVT
-(section "Clock tree", last paragraph).
+corner are 80 ps of skew and 350 ps of insertion delay. The clock gates
+and every buffer above the last level are SLVT, and the last-level
+buffers are LVT. An RVT tree would exceed the insertion limit, and an LVT
+tree with the trunk on the middle tracks came to 358.8 ps once routed.
+With the upper levels SLVT, the placement estimate of the latest register
+group falls from 360.0 to 310.9 ps (run record *SLVT upper clock tree*).
+The leaves stay LVT so that the threshold swap after routing can still
+speed up the clock of a late register group (last paragraph of this
+section).
 
 Each SRAM takes its clock from a copy of the tree buffer that, by the
 placement estimate, clocks it about 40 ps ahead of the mean register

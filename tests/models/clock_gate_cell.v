@@ -26,8 +26,8 @@ module ICGx2_ASAP7_75t_L (GCLK, ENA, SE, CLK);
   ICGx1_ASAP7_75t_L u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
 endmodule
 
-// The threshold swap after routing moves a few gates to the SLVT ICGx2,
-// which has the same function.
+// The clock stage moves every gate to the SLVT ICGx2, which has the same
+// function.
 module ICGx2_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA;
