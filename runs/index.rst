@@ -210,3 +210,4 @@ Records:
 * *Threshold swap*
 * *Sign-off of the threshold-swapped block*
 * *Power grid ladders and trunk keep-out*
+* *Clock leaf split*
