@@ -50,17 +50,18 @@ $(GLOBAL_ROUTE_DB): $(BUILD_DIR)/stamps/global_route
 	$(call timed,$(OPENROAD_ROUTE) flow/global_route.tcl,global_route)
 
 $(BUILD_DIR)/stamps/route: $(GLOBAL_ROUTE_DB) FORCE
-	$(call stamp,$(GLOBAL_ROUTE_DB) flow/setup.tcl flow/route.tcl flow/route_trunk.tcl flow/clock_trunk.tcl flow/trunk_stubs.tcl flow/wires.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(ROUTE_THREADS))
+	$(call stamp,$(GLOBAL_ROUTE_DB) flow/setup.tcl flow/route.tcl flow/route_trunk.tcl flow/trunk_pass.sh flow/clock_trunk.tcl flow/trunk_stubs.tcl flow/wires.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(ROUTE_THREADS))
 
-# Route the clock trunk alone in four sessions, the first for the whole
-# trunk and three for the nets that strayed below M6, then the logic round it
-ROUTE_TRUNK = TRUNK_PASS=$(1) TRUNK_INPUT=$(2) TRUNK_OUTPUT=$(3) $(OPENROAD_ROUTE) flow/route_trunk.tcl
+# Route the clock trunk alone in five passes, the first for the whole trunk
+# and four for the nets that strayed below M6, then the logic round it
+ROUTE_TRUNK = OPENROAD=$(OPENROAD) ROUTE_THREADS=$(ROUTE_THREADS) flow/trunk_pass.sh $(1) $(2) $(3)
 
 $(ROUTE_DB) $(ROUTE_DEF) &: $(BUILD_DIR)/stamps/route
 	$(call timed,$(call ROUTE_TRUNK,0,$(GLOBAL_ROUTE_DB),$(@D)/trunk_0.odb),trunk_0)
 	$(call timed,$(call ROUTE_TRUNK,1,$(@D)/trunk_0.odb,$(@D)/trunk_1.odb),trunk_1)
 	$(call timed,$(call ROUTE_TRUNK,2,$(@D)/trunk_1.odb,$(@D)/trunk_2.odb),trunk_2)
-	$(call timed,$(call ROUTE_TRUNK,3,$(@D)/trunk_2.odb,$(@D)/trunk.odb),trunk_3)
+	$(call timed,$(call ROUTE_TRUNK,3,$(@D)/trunk_2.odb,$(@D)/trunk_3.odb),trunk_3)
+	$(call timed,$(call ROUTE_TRUNK,4,$(@D)/trunk_3.odb,$(@D)/trunk.odb),trunk_4)
 	$(call timed,timeout $(ROUTE_TIME_LIMIT) $(OPENROAD_ROUTE) flow/route.tcl,route)
 
 # Repair the last timing misses on extracted wires

@@ -413,6 +413,17 @@ proc ::trunk::track_share {block nets} {
   return [list [expr {double($middle) / $dbu}] [expr {double($outer) / $dbu}]]
 }
 
+# List the nets named in a detailed router's report
+proc ::trunk::violation_nets {report} {
+  if {![file exists $report]} {
+    error "trunk: router report $report is missing"
+  }
+  set channel [open $report]
+  set names [regexp -all -inline {net:\S+} [read $channel]]
+  close $channel
+  return [lsort -unique [lmap name $names {string range $name 4 end}]]
+}
+
 # Count the violations in a detailed router's report
 proc ::trunk::violations {report} {
   if {![file exists $report]} {

@@ -31,17 +31,19 @@ set trunk [trunk::nets $block {core_clk mgmt_clk}]
 # router joined neighbouring pins on M2 and M3 through the overlap.
 set window [expr {$rules::pin_access_um / 2}]
 
-# Narrow the windows again on the last pass
+# Narrow the windows again on the fourth pass
 # The nets that stray after two passes join two pins that stand closer than
 # the pin-access distance, mostly a clock gate and the buffer beside it,
-# whose half-size windows still touch.
-if {$pass >= 3} {
+# whose half-size windows still touch. The fifth pass goes back to the
+# half-size windows for a net whose pin the narrow window leaves no legal
+# way up, such as a pin under an M5 supply strap.
+if {$pass == 3} {
     set window [expr {$rules::pin_access_um / 4}]
 }
 
 # Keep the trunk off the tracks beside reserved ones
-# The last pass routes the stray nets with every free track open, since a
-# net that has strayed twice has little room left.
+# The fourth and fifth passes route the stray nets with every free track
+# open, since a net that has strayed twice has little room left.
 set outer {}
 if {$pass < 3} {
     set outer [trunk::block_outer_tracks $block]
@@ -74,6 +76,14 @@ if {$pass == 0} {
     # drawn in pass 0 are never routed again.
     set stray [trunk::stray_nets $block $trunk M6 $rules::pin_access_um]
     set stray [lmap net $stray {expr {[trunk::is_drawn $net] ? [continue] : $net}}]
+
+    # Leave out the nets that broke a rule in this pass's first run
+    if {[info exists ::env(TRUNK_EXCLUDE)]} {
+        set excluded [split [string trim [read [set channel [open $::env(TRUNK_EXCLUDE)]]]] "\n"]
+        close $channel
+        set stray [lmap net $stray {expr {[$net getName] in $excluded ? [continue] : $net}}]
+        puts "route: trunk pass $pass again, [llength $excluded] nets kept from pass [expr {$pass - 1}]"
+    }
     puts "route: trunk pass $pass, [llength $stray] nets below M6 beyond pin access"
     if {[llength $stray] > 0} {
         trunk::hold $block [lmap net $trunk {expr {$net in $stray ? [continue] : $net}}]
@@ -92,9 +102,21 @@ if {$pass == 0} {
         # Keep the last pass when the router left a violation
         # The logic is routed round the held trunk later, and no pass judges
         # the trunk's own wires again.
+        # A first run names the stray nets with a violation, so that the
+        # pass can run again without them.
         set violations [trunk::violations $reports/trunk_drc_$pass.rpt]
         if {$violations > 0} {
             puts "route: trunk pass $pass left $violations violations, the trunk of pass [expr {$pass - 1}] is kept"
+            set names [lmap net $stray {$net getName}]
+            set offending [lmap name [trunk::violation_nets $reports/trunk_drc_$pass.rpt] {
+                expr {$name in $names ? $name : [continue]}
+            }]
+            puts "route: [llength $offending] stray nets with a violation: $offending"
+            if {![info exists ::env(TRUNK_EXCLUDE)] && [llength $offending] > 0} {
+                set channel [open $::env(TRUNK_OUTPUT).exclude w]
+                puts $channel [join $offending "\n"]
+                close $channel
+            }
             file copy -force $::env(TRUNK_INPUT) $::env(TRUNK_OUTPUT)
             exit
         }
