@@ -544,7 +544,12 @@ The trunk is routed before the logic and alone. While it is routed, M2 to
 M5 are obstructed everywhere except in a window of half the pin-access
 distance around each trunk pin, and trunk nets that still leave a shape
 below M6 beyond pin access are routed again with only their own windows
-open. The routed trunk is then held as fixed wiring while the logic is
+open, in four more passes. The first pass and the next two keep the
+trunk off the tracks beside reserved ones. The fourth opens every free
+track and narrows the windows to a quarter of the distance, and the fifth
+keeps the tracks open with half-size windows again. A pass whose result has a router violation runs
+once more in a new session without the stray nets named in the
+violation, which keep their wires of the pass before. The routed trunk is then held as fixed wiring while the logic is
 routed, and every ECO round holds it the same way (record *Clock trunk
 layers*). The router keeps only the plain spacing to held wiring and not
 the kit's end-of-line and corner rules, so each held trunk shape is grown
