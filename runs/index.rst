@@ -211,3 +211,5 @@ Records:
 * *Sign-off of the threshold-swapped block*
 * *Power grid ladders and trunk keep-out*
 * *Clock leaf split*
+* *SLVT upper clock tree*
+* *Trunk pass rerun*
