@@ -16,7 +16,7 @@ but left one violation:
 A pass with a violation was dropped whole, so one net's short cost the
 other twelve their clean wires. The clean build of 0f4ab5c, on a slightly
 different tree, had routed its 8 remaining nets in the same pass without
-a violation. That build was stopped at the route stage.
+a violation. The 3b68e9f build was stopped during its logic routing.
 
 Fix
 ---
