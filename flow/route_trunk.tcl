@@ -87,6 +87,12 @@ if {$pass == 0} {
     puts "route: trunk pass $pass, [llength $stray] nets below M6 beyond pin access"
     if {[llength $stray] > 0} {
         trunk::hold $block [lmap net $trunk {expr {$net in $stray ? [continue] : $net}}]
+
+        # Keep the stray nets clear of the held trunk's line ends and corners
+        # The router judges only the plain spacing against held wiring. A
+        # stray net routed beside a held trunk stub on M4 left a corner
+        # spacing marker that only the sign-off routing check saw.
+        set keep_out [trunk::keep_out $block]
         foreach net $stray {
             odb::dbWire_destroy [$net getWire]
         }
@@ -121,6 +127,7 @@ if {$pass == 0} {
             exit
         }
         trunk::unblock $blocked
+        trunk::unblock $keep_out
         trunk::release
     }
 }
