@@ -19,7 +19,22 @@ come back.
 
 (clock stage estimate, then ``scripts/clock_report.tcl`` on the route
 stage's database with the extraction of the first ECO round, before any
-repair.)
+repair.) The build ran on through the ECO, the threshold swap and
+``make signoff``. ``make check-clock`` gave 357.4 ps of insertion and
+71.6 ps of skew (361.9 and 71.3 ps filled), so the threshold swap's
+faster drivers for the latest registers took 3 ps off. Its own
+manufacturability check passed, with no trunk net below M6 beyond pin
+access, and the sign-off command failed on ``rebuilt`` (views of release
+1.0 committed) and on one routing marker:
+
+.. code-block:: text
+
+   SIGNOFF FAIL exact_match_table (not signed off): 27 passed; failed: routing, rebuilt
+   fail rules/Corner_Spacing/M4: 1 in build/signoff/exact_match_table/routing/violations.txt:
+     clknet_0_g_block[0].u_block.readback_clk_split7 and g_block[0].u_block.u_word_gate.gated_clk_split3 at 81.299 33.828 um
+
+The marker lies between two trunk nets, the second routed in a later
+trunk pass while the first was held (record *Trunk pass rerun*).
 
 Cause and fix
 -------------
