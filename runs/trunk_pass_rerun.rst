@@ -62,3 +62,25 @@ lines above come from the 3b68e9f build, where the pass was not run
 again. The wires of the last two
 passes may use the tracks beside reserved ones, which 118.9 um of the
 7,291 um of trunk on M6 and M7 now do.
+
+Keep-out in the later passes
+----------------------------
+
+The build of 2a46b42 ran on to ``make signoff``. Its trunk passed the
+manufacturability check, and the sign-off routing check found one marker,
+the same one as on the LVT-tree build of 0f4ab5c:
+
+.. code-block:: text
+
+   fail rules/Corner_Spacing/M4: 1: clknet_0_g_block[0].u_block.readback_clk_split7
+     and g_block[0].u_block.u_word_gate.gated_clk_split3 at 81.299 33.828 um
+
+Both nets are trunk nets. ``gated_clk_split3`` is one of the short nets
+that ``trunk_stubs.tcl`` finds no clear M6 track for, so it strays in pass
+0 and is routed again in pass 1 while the other net is held. Its M4 patch
+(81.213 to 81.240, 33.840 to 33.864 um) and the held net's M4 patch
+(81.357 to 81.384, 33.792 to 33.816 um) stand 117 nm apart along the
+track and on the next track, which the router does not judge against held
+wiring. Commit f7fe88a gives the held trunk in passes 1 to 4 the same
+keep-out that the logic sees in the route stage and the ECO. On its build
+the two patches stand on tracks 120 nm apart.
