@@ -264,33 +264,40 @@ and test names are runs of the testbench.
        which left 301 markers beside the held trunk. Routing the trunk
        again with the logic held would move the markers to the logic.
      - high
-     - Made, not closed (2 corner markers left on a second build). The held
-       trunk's wires and via pads are grown, on M4 and M5 also across, and
-       extended along their
-       layer by the difference between the kit's 40 nm line-end spacing
-       and the plain spacing, as obstructions that only the logic sees,
-       and no router pass releases the trunk.
-     - router markers and the kit deck on the routed block (run record
-       *Power grid ladders and trunk keep-out*)
+     - Made, not closed (one corner marker between two trunk nets on the
+       2a46b42 build, before the keep-out reached the trunk passes). The
+       held trunk's wires and via pads are grown, on M4 and M5
+       also across, and extended along their layer by the difference
+       between the kit's 40 nm line-end spacing and the plain spacing, as
+       obstructions that the logic sees in the route stage and every ECO
+       round, and that the stray trunk nets see in trunk passes 1 to 4.
+       No router pass releases the trunk, and a trunk pass with a router
+       violation runs again without the nets named in it.
+     - the sign-off routing check and the kit deck on the routed block
+       (run records *Power grid ladders and trunk keep-out* and *Trunk
+       pass rerun*)
    * - G3
      - A clock gate's output that drives a buffer about 1.1 um away is
        joined on M2 across the obstruction between the two pin windows,
        because the router treats the obstruction as a cost near a pin.
      - medium
-     - Short trunk nets are written as scripted wires, a via stack to M6
-       at each pin and M6 between, before the router runs.
-     - the manufacturability check's trunk count, then its clock fault
-       case on a clean trunk
+     - Fixed. After the first trunk pass, stray nets with one load within
+       3 um are drawn by script, a via stack at each pin and one M6 wire
+       on a middle track between (44 of 46 on the current build). The
+       rest are routed again in the later passes.
+     - the manufacturability check's trunk count (0 nets), then its clock
+       fault case, which fails it
    * - G4
      - Insertion and skew were measured with the reserved tracks empty
        only. An 83% fill added about 14 ps of insertion, which from
        340.5 ps passes the 350 ps limit.
      - high
-     - Made, not closed: the fill adds 3.9 ps, but insertion is 358.8 ps
-       on the development build. ``make check-clock-filled`` measures the tree on the filled
-       extraction, and the trunk runs on the middle track of each group of
-       four, away from the filled tracks.
-     - ``make check-clock`` and ``make check-clock-filled``
+     - Fixed. The clock gates and the tree buffers above the last level
+       are SLVT, and ``make check-clock-filled`` measures the tree on the
+       filled extraction. With the trunk on the middle tracks an LVT tree
+       reached 357.4 ps (361.9 ps filled).
+     - ``make check-clock`` and ``make check-clock-filled`` (run record
+       *SLVT upper clock tree*)
    * - G5
      - The abstract leaves the reserved tracks open, where the
        requirements name them as blockages, which serves a chip that routes

@@ -338,25 +338,26 @@ the views that it finds built.
 Figures of the current build
 ----------------------------
 
-Every figure below was measured on the routed database of the run in
-record *Sign-off of the threshold-swapped block* (clean build of commit
-fe7eb33). Update this section whenever the routed block changes.
+Every figure below was measured on the routed database of the
+development build of commit 2a46b42 (run record *Development builds for
+release 1.1*). Update this section whenever the routed block changes.
 
 ================================== ==================================
 figure                             value
 ================================== ==================================
-static IR drop, worst rail         2.57% (18.0 mV) at 87.2 mW
-share of the 3% left to your grid  0.43% (3.0 mV)
-setup slack, func, SS / TT / FF    +19.1 / +129.6 / +185.4 ps
-hold slack, func, SS / TT / FF     +20.7 / +13.8 / +6.8 ps
-the same, reserved tracks filled   setup +3.3 / +107.9 / +167.1 ps,
-                                   hold +21.7 / +14.2 / +3.2 ps
-mean register clock arrival,       ``core_clk`` 301.8 / 225.4 / 182.9 ps,
-SS / TT / FF (sign-off command)    ``mgmt_clk`` 65.5 / 48.4 / 39.3 ps
-core clock skew, insertion at SS   66.0 ps, 340.5 ps from the pin
+static IR drop, worst rail         1.54% (10.8 mV) on VDD at 88.3 mW
+share of the 3% left to your grid  1.46% (10.2 mV)
+setup slack, func, SS / TT / FF    +30.4 / +128.1 / +172.3 ps
+hold slack, func, SS / TT / FF     +24.0 / +17.0 / +5.8 ps
+the same, reserved tracks filled   setup +11.4 / +104.8 / +151.5 ps,
+                                   hold +26.8 / +17.3 / +9.8 ps
+mean register clock arrival,       ``core_clk`` 267.5 / 205.1 / 172.4 ps,
+SS / TT / FF (sign-off command)    ``mgmt_clk`` 61.8 / 46.1 / 38.0 ps
+core clock skew, insertion at SS   74.2 ps, 305.2 ps from the pin
                                    (``make check-clock``, with the
-                                   5% derate and the driving cell)
-SRAM clocks against the mean       63.3 ps before to 16.0 ps after
+                                   5% derate and the driving cell);
+                                   73.8 ps, 308.9 ps filled
+SRAM clocks against the mean       59.2 ps before to 2.9 ps after
 register at SS                     (``make sram-clock-report``, filled
                                    tracks)
 ================================== ==================================
@@ -369,12 +370,11 @@ without the OCV derate, as the models carry them.
 Open items
 ----------
 
-* With every reserved track filled, setup at SS is met by 3.3 ps, on
-  paths from ``scan_enable`` to clock gates at the east end. Your scan
-  enable must reach the block within the 381 ps budget of the
+* With every reserved track filled, setup at SS is met by 11.4 ps. Your
+  scan enable must reach the block within the 381 ps budget of the
   constraints.
-* Four clock trunk nets keep 15 wire shapes below M6 beyond the 1 um of
-  pin access.
+* Up to 61.7 um of the clock trunk runs on M6 and M7 tracks beside a
+  reserved track, where the last two trunk passes found no middle track.
 * Hold constraints and setup constraints are single values at a sharp
   input edge. A slow edge from your driver is not in them.
 * Arcs through the SRAM rest on its typical view, so they are estimates at

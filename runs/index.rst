@@ -182,6 +182,33 @@ record gives the kit deck's result.
      - 0
      - 0 router markers, 0 DRC; no slew, capacitance or fanout miss
      - 9,922
+   * - ladder grid, development build
+     - 72be26b (route stage run again by hand)
+     - GDS and the sign-off command
+     - +15.8
+     - 0
+     - +4.6
+     - 0
+     - 3 router markers (1 short), 0 DRC
+     - -- (52.4% utilization)
+   * - LVT tree, clean clone
+     - 0f4ab5c
+     - GDS, hand-off views, the whole sign-off
+     - +25.5 (+6.3 with the reserved tracks filled)
+     - 0 (0 filled)
+     - +6.1
+     - 0
+     - 1 router marker, 0 DRC; insertion 357.4 ps
+     - 9,895
+   * - SLVT upper tree
+     - 3b68e9f to global route, 2a46b42 from the trunk on
+     - GDS, hand-off views, the whole sign-off
+     - +30.4 (+11.4 with the reserved tracks filled)
+     - 0 (0 filled)
+     - +5.8 (+9.8 filled)
+     - 0
+     - 1 router marker, 0 DRC; insertion 305.2 ps
+     - 9,800 (52.2% utilization)
 
 ``runs/signoff.csv`` holds the main figures of the whole sign-off run of
 record *Sign-off of the threshold-swapped block*, written by
@@ -213,3 +240,4 @@ Records:
 * *Clock leaf split*
 * *SLVT upper clock tree*
 * *Trunk pass rerun*
+* *Development builds for release 1.1*

@@ -31,97 +31,75 @@ the registers, clock gates and SRAMs in blue.*
 
 **The block is not signed off.** The requirements call it signed off when
 one `make signoff` from a clean checkout gives SIGNOFF PASS and the
-project's own scripts pass, and the project's own manufacturability check
-(`make check-manufacturing`) fails on the clock trunk rule, so `make
-checks` fails and `make signoff` exits with status 1. The sign-off command
-itself gives SIGNOFF PASS on the block (release 1.0 below).
+project's own scripts pass. That run has not yet been made on the flow
+of release 1.1, and release 1.1 is not made. Release 1.0 (commit d0d1bc3,
+section "Release 1.0") passes the sign-off command, but its own
+manufacturability check fails on the clock trunk and on the reserved
+tracks beside the supply straps.
 
-The block is routed, streamed to GDS, its hand-off views are built and
-checked, and the whole sign-off has been run on it from a clean checkout.
-`make signoff SIGNOFF_FLAGS=--record` on the clean build of commit fe7eb33
-gave SIGNOFF PASS, with 29 checks passing and none failing, and the
-release run on commit d0d1bc3 gave SIGNOFF PASS (section "Release 1.0"). Setup and
-hold are met in both modes at every corner with the reserved tracks empty
-and filled, no pin is over a slew, capacitance or fanout limit, and
-routing, DRC, LVS, IR drop, the clock checks, the hand-off views and every
-functional check pass. Two parts of the project's own manufacturability
-rule are open (section "Open items"):
-
-- the clock trunk: 15 shapes in 4 trunk nets lie below M6 beyond pin
-  access (from 373 in 257 nets), after the last router pass redrew some
-  of the trunk;
-- the reserved tracks beside the supply straps: 66 of the 389 reserved M6
-  tracks and 302 of the 1,686 reserved M7 tracks cannot carry a
-  minimum-width wire across the block, because the 0.16 um M6 and M7
-  straps beside them leave 32 nm where the kit's spacing table asks
-  72 nm. The check passes on them today only because it looks for shapes
-  on the track itself, not for the spacing beside it.
-
-On a clean checkout of commit cbf30e6 with an empty build folder, `make
-signoff` repeated the figures below and the sign-off command's verdict;
-`make checks` failed on two targets, `check-manufacturing` (the trunk)
-and `check-manufacturing-fault`, whose clock fault case proves nothing
-while the check fails on the database as built. `scan-shift-routed` and
-every other own check passed. The recipe exited with status 1 and make
-with status 2.
+The flow of this commit closes both. Development builds of it (run
+record "Development builds for release 1.1") ran `make signoff` in clean
+clones and give the figures below: every own check passes, setup and
+hold are met in both modes at every corner with the reserved tracks
+empty and filled, and clock insertion is 305 ps against 350 ps. The sign-off command fails on
+one routing marker between two trunk nets, which the last change to the
+trunk passes is meant to clear, and on `rebuilt`, because `handoff/`
+still holds release 1.0's views (both in `signoff/pending`).
 
 ### Since release 1.0
 
-The supply straps on M6 and M7 are now ladders of three minimum-width
-wires, so every reserved track can carry a wire from die edge to die edge,
-and the manufacturability check measures the spacing beside every
-reserved track (item `reserved spacing`). The clock trunk runs on the
-middle track of each group of four, the logic is routed round the held
-trunk with keep-outs at its pin stubs, and no router pass releases the
-trunk any more. Short stray trunk nets are drawn by script, spread clock
-leaves are split, the filled copy has its own DRC run, the clock report
-runs on the filled extraction too, and a second abstract has the reserved
-tracks obstructed. The run record "Power grid ladders and trunk keep-out"
-gives a development build of commit 72be26b: IR drop 1.43%, setup
-+15.8 ps and hold +4.6 ps, reserved spacing clean on the routed block, the
-filled copy at 100% of every reserved track, but core insertion 358.8 ps
-(362.7 ps filled) against 350 ps, skew 80.3 ps against 80 ps, 3 router
-markers (one of them a short to VDD), and 5 trunk nets still below M6.
-The later commits (wider keep-out, drawn short nets, leaf split) are not
-in that build. No `make signoff` has been run from a clean checkout since
-these changes, the committed hand-off views in `handoff/` are still
-release 1.0's, and release 1.1 is not made. The table below is release
-1.0's.
+- The M6 and M7 supply straps are ladders of three minimum-width wires,
+  M8 is four times as dense, and every reserved track can carry a
+  minimum-width wire from die edge to die edge. The manufacturability
+  check measures the spacing beside every reserved track (item `reserved
+  spacing`), and a copy with one 0.16 um strap fails it.
+- The clock trunk is routed alone in five passes, the first three on the
+  middle track of each group of four. Short stray trunk nets between a
+  clock gate and its buffer are drawn by script, a pass with a router
+  violation runs again without the nets named in it, and the held trunk
+  carries keep-outs for the kit's line-end and corner rules while the
+  logic and the later trunk passes are routed. No router pass releases
+  the trunk.
+- The clock gates and the tree buffers above the last level are SLVT,
+  which takes insertion from about 358 ps to about 305 ps at SS.
+- Clock leaf buffers whose sinks spread over 20 um or across an SRAM are
+  split, so no leaf net crosses an SRAM.
+- The filled copy has every reserved track filled from edge to edge and
+  its own run of the sign-off DRC, and the clock report runs on its
+  extraction too.
+- A second LEF abstract has the reserved tracks obstructed, for a chip
+  that lays its routes across the stage as pre-routes.
 
-The figures below come from the build described in the run record
-"Sign-off of the threshold-swapped block": a clean checkout with an empty
-build folder, 4 threads up to placement and 8 from global routing on,
-`make signoff SIGNOFF_FLAGS=--record` started at commit 011e9fd and, before
-its threshold swap stage, brought to commit fe7eb33, which changes only
-that stage's scripts, the documents and the committed hand-off views;
-none of the earlier stages' inputs differ.
+The figures below come from the development build of commit 2a46b42
+(run record "Development builds for release 1.1"), whose stages up to
+global routing came from a build of 3b68e9f with the same inputs.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| standard cells at `NUM_BLOCKS` = 8 | about 50,000 (ceiling 100,000 synthesized) | 48,975 synthesized, 61,575 placed and routed | sign-off |
+| standard cells at `NUM_BLOCKS` = 8 | about 50,000 (ceiling 100,000 synthesized) | 48,975 synthesized, 60,400 placed and routed | sign-off |
 | die area (outline at RTL freeze) | at most 42,983 um2 | 42,982 um2, 431.616 x 99.584 um | sign-off, goals |
 | lookups per us (testbench workload) | at least 980 | 984.8 | sign-off, bench |
 | latency | at most 9 cycles | 7 | testbench, every result |
-| setup slack, func, SS / TT / FF | met | +19.1 / +129.6 / +185.4 ps | sign-off; `make closing-timing` |
-| hold slack, func, SS / TT / FF | met | +20.7 / +13.8 / +6.8 ps | sign-off |
-| setup and hold slack, shift, SS / TT / FF | met | setup +501.8 / +622.6 / +689.3 ps, hold +22.7 / +14.0 / +6.8 ps | sign-off |
-| the same with the reserved tracks filled | met | func setup +3.3 / +107.9 / +167.1 ps, hold +21.7 / +14.2 / +3.2 ps; shift setup +463.4 / +595.1 / +669.5 ps, hold as func | `make filled-timing` (sign-off command, filled copy) |
+| setup slack, func, SS / TT / FF | met | +30.4 / +128.1 / +172.3 ps | sign-off; `make closing-timing` |
+| hold slack, func, SS / TT / FF | met | +24.0 / +17.0 / +5.8 ps | sign-off |
+| setup and hold slack, shift, SS / TT / FF | met | setup +548.1 / +650.4 / +705.9 ps, hold +24.0 / +17.0 / +5.8 ps | sign-off |
+| the same with the reserved tracks filled | met | func setup +11.4 / +104.8 / +151.5 ps, hold +26.8 / +17.3 / +9.8 ps; shift setup +534.4 / +640.7 / +698.6 ps, hold as func | `make filled-timing` (sign-off command, filled copy) |
 | flow timing against sign-off | same figures | equal to 0.1 ps in every mode and corner, empty and filled | `make closing-timing` |
-| slew, capacitance, fanout | Liberty and SDC limits | met at every corner, empty and filled (was 1 pin at 336.2 ps, 3 filled, before the threshold swap) | sign-off |
-| global route overflow, router markers, DRC | 0 | 0 overflow, 0 router markers, 0 DRC violations | flow log, sign-off |
-| static IR drop | 3% per rail | 2.57% (18.0 mV), 87.2 mW | sign-off, workload activity |
-| registers on port paths against the mean clock arrival | within 5% of the period (47.6 ps) | 35.7 ps empty, 41.1 ps filled (47.9 ps filled before the threshold swap) | sign-off |
-| core clock skew, insertion at SS | 80 ps, 350 ps | 66.0 ps, 340.5 ps from the pin (59.2 ps skew in the sign-off figures) | `make check-clock` on extracted wires |
-| SRAM clocks against the mean register | window in the specification | 63.3 ps before to 16.0 ps after (filled tracks), each SRAM with positive setup and hold slack | `make sram-clock-report` |
-| SLVT share | at most 32% | 3.26% (2,006 of 61,575 cells) | `make check-cells` |
-| utilization | 50% at RTL freeze | 49.1% placed, 52.5% routed | `make check-floorplan`, sign-off |
-| clock trunk on M6 and M7 apart from pin access | 0 shapes beyond 1 um of a pin | 15 shapes in 4 nets (373 in 257 nets before the trunk was routed alone; 2 nets before the last router pass) | `make check-manufacturing` |
-| padding, reserved tracks | clean | padding clean (43,977 padded cells); 65,890 M6 and M7 shapes, none on a reserved track, but 66 M6 and 302 M7 reserved tracks beside the 0.16 um straps cannot take a minimum-width wire (open; the check does not yet measure the spacing) | `make check-manufacturing` |
+| slew, capacitance, fanout | Liberty and SDC limits | met at every corner, empty and filled | sign-off |
+| router markers, DRC | 0 | 1 corner spacing marker on M4 between two trunk nets; 0 DRC violations, filled copy too | sign-off, `make filled-drc` |
+| static IR drop | 3% per rail | 1.54% VDD (10.8 mV), 1.43% VSS, 88.3 mW | sign-off, workload activity |
+| registers on port paths against the mean clock arrival | within 5% of the period (47.6 ps) | 37.9 ps | sign-off |
+| core clock skew, insertion at SS | 80 ps, 350 ps | 74.2 ps, 305.2 ps empty; 73.8 ps, 308.9 ps filled | `make check-clock`, `make check-clock-filled` |
+| SRAM clocks against the mean register | window in the specification | 59.2 ps before to 2.9 ps after (filled tracks), each SRAM with positive setup and hold slack | `make sram-clock-report` |
+| SLVT share | at most 32% | 6.65% (4,015 of 60,400 cells) | `make check-cells` |
+| utilization | 50% at RTL freeze | 49% placed, 52.2% routed | `make check-floorplan`, sign-off |
+| clock trunk on M6 and M7 apart from pin access | 0 shapes beyond 1 um of a pin | 0 (20,986 shapes below M6, all pin access) | `make check-manufacturing` |
+| padding, reserved tracks, spacing beside them | clean | 43,981 padded cells clean; 155,166 M6 and M7 shapes, none on a reserved track; 0 of 389 M6 and 0 of 1,686 M7 reserved tracks unable to carry a wire | `make check-manufacturing` |
 | scan shift through every chain | every chain shifts | 8 chains of 79 to 1,435 flops, 10,123 flops, no mismatch | `make scan-shift-routed` |
 | mutants caught | 85% of 30, 70% of 20 control | 100%, 100% | sign-off |
 | line and branch coverage | 90% | 99.47%, 99.06% | sign-off |
-| east-west wires at the worst macro-pair cut | under 60% of free tracks | 89.6% (column 1 to 2, at placement), no global-route overflow | placement cut report |
-| CI time | about 20 minutes | 17.4 minutes at 4 threads (15 passed, 0 failed), beside a layout build | `.ci/run` on a clean clone of fe7eb33, empty HOME |
+| east-west wires at the worst macro-pair cut | under 60% of free tracks | 89.9% (column 1 to 2, at placement), no global-route overflow | placement cut report |
+| CI time | about 20 minutes | 14.8 minutes at 4 threads (15 passed, 0 failed), beside a layout build | `.ci/run` on a clean clone of ef7900f, empty HOME |
 
 Every figure names its run. The run records in `runs/` give the tool
 lines behind them.
@@ -170,10 +148,10 @@ do not depend on each other run side by side in lanes sized so that no
 more than `THREADS` threads are busy, and every check after placement reads
 the database that the place step built. Each step keeps its log in
 `build/ci/`. The run ends with the time of each step and a line of the form
-`N passed, N failed`. It took 17.4 minutes at 4 threads on a clean clone of
-commit fe7eb33 through `.ci/run` with an empty HOME (15 passed, 0 failed),
-of which placement took 8.7 minutes, while a layout build shared the
-machine; alone, on commit 7d2e902, it took 14.4 minutes.
+`N passed, N failed`. It took 14.8 minutes at 4 threads on a clean clone
+of commit ef7900f through `.ci/run` with an empty HOME (15 passed, 0
+failed), of which placement took 9.0 minutes, while a layout build shared
+the machine.
 
 ## RTL freeze
 
@@ -205,37 +183,30 @@ The outline at RTL freeze is die 431.616 x 99.584 um (42,982 um2), core
 
 ## Open items
 
-The first two are in `signoff/pending` as a row of the project's own;
-the others no check judges.
-
-- Clock trunk layers: 15 shapes in 4 nets below M6 beyond the 1 um of pin
-  access, 11 of them in `clknet_0_u_key_input.g_mask[6].mask_clk_split1`.
-  The trunk passes left 2 nets and the last router pass, which mends the
-  logic's spacing against the trunk, redrew wires of 2 more. Two of the
-  four are M2 joins of about 1.1 um between a clock gate's output and the
-  buffer beside it, 1.04 and 1.13 um from the nearer pin. The
-  manufacturability check's fault target fails with it, because its clock
-  case needs a clean trunk (run record "Clock trunk layers", whose six
-  routing attempts took the count from 373 shapes in 257 nets to this).
-- Reserved tracks beside the supply straps: in release 1.0, 66 of 389
-  reserved M6 tracks and 302 of 1,686 reserved M7 tracks could not carry a
-  minimum-width wire beside the 0.16 um straps. The ladder grid clears
-  them (0 and 0 on the routed development build); the item closes with
-  the next run of record.
-- Clock insertion and skew on the development build: 358.8 ps and
-  80.3 ps at SS (362.7 ps and 79.7 ps filled) against 350 ps and 80 ps,
-  after the trunk was confined to the middle tracks.
-- The cut between logic columns 1 and 2 uses 89.6% of its free M4 and M6
+- The run of record: `make signoff SIGNOFF_FLAGS=--record` from a clean
+  checkout of one commit with an empty build folder, then the release
+  run, have not been made on this flow.
+- The cut between logic columns 1 and 2 uses 89.9% of its free M4 and M6
   tracks at placement, over the aim of 60%. Global routing has no
-  overflow there, and the routed block has no router marker or DRC
-  violation.
-- Setup at SS with the reserved tracks filled is +3.3 ps, held by 51
-  cells swapped to SLVT after the last router pass (8 of them clock gates
-  and 13 clock drivers); the margin is small, and the chip's own wires on
-  the reserved tracks are modelled as grounded wires (specification,
-  section "Timing budgets").
-- Core clock insertion is 340.5 ps against 350 ps at SS with the reserved
-  tracks empty.
+  overflow there.
+- The SRAM clocks land from 59.2 ps before to 2.9 ps after the mean
+  register arrival at SS (filled tracks), not at the intended 40 ps
+  before. Every SRAM keeps positive setup and hold slack
+  (`make sram-clock-report`).
+- Trunk passes 3 and 4 may use the tracks beside reserved ones, and
+  61.7 um of the 7,291 um of trunk on M6 and M7 does.
+- The held trunk is rebuilt from its wires' segments and vias, without
+  the router's small patch shapes, and the drawn short trunk nets use
+  spacings taken from the kit's tables by hand, with M1 not checked. The
+  sign-off routing check and the kit deck judge the result.
+- A trunk pass that runs again writes its router report over the first
+  run's, so the first report survives only in the log.
+- The DRC of the sign-off command and of the filled copy runs on 88 of
+  the die's 440 windows (the command's sample).
+- The chip's wires on the reserved tracks are modelled as grounded wires
+  (specification, section "Timing budgets").
+- The locked limits give a ceiling of 100,000 synthesized cells, where
+  the requirements estimate about 50,000. The block has 48,975.
 - Flat timing across a hierarchy does not apply: the block is one flat
   level.
 - Figures for paths and power through the SRAMs are estimates, because
