@@ -264,9 +264,10 @@ and test names are runs of the testbench.
        which left 301 markers beside the held trunk. Routing the trunk
        again with the logic held would move the markers to the logic.
      - high
-     - Made, not closed (one corner marker between two trunk nets on the
-       2a46b42 build, before the keep-out reached the trunk passes). The
-       held trunk's wires and via pads are grown, on M4 and M5
+     - Fixed (no router marker on the f7fe88a build; one corner marker
+       between two trunk nets on the 2a46b42 build, before the keep-out
+       reached the trunk passes). The held trunk's wires and via pads are
+       grown, on M4 and M5
        also across, and extended along their layer by the difference
        between the kit's 40 nm line-end spacing and the plain spacing, as
        obstructions that the logic sees in the route stage and every ECO
@@ -283,7 +284,7 @@ and test names are runs of the testbench.
      - medium
      - Fixed. After the first trunk pass, stray nets with one load within
        3 um are drawn by script, a via stack at each pin and one M6 wire
-       on a middle track between (44 of 46 on the current build). The
+       on a middle track between (44 of 46 on the f7fe88a build). The
        rest are routed again in the later passes.
      - the manufacturability check's trunk count (0 nets), then its clock
        fault case, which fails it

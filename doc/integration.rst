@@ -339,25 +339,25 @@ Figures of the current build
 ----------------------------
 
 Every figure below was measured on the routed database of the
-development build of commit 2a46b42 (run record *Development builds for
+development build of commit f7fe88a (run record *Development builds for
 release 1.1*). Update this section whenever the routed block changes.
 
 ================================== ==================================
 figure                             value
 ================================== ==================================
-static IR drop, worst rail         1.54% (10.8 mV) on VDD at 88.3 mW
-share of the 3% left to your grid  1.46% (10.2 mV)
-setup slack, func, SS / TT / FF    +30.4 / +128.1 / +172.3 ps
-hold slack, func, SS / TT / FF     +24.0 / +17.0 / +5.8 ps
-the same, reserved tracks filled   setup +11.4 / +104.8 / +151.5 ps,
-                                   hold +26.8 / +17.3 / +9.8 ps
-mean register clock arrival,       ``core_clk`` 267.5 / 205.1 / 172.4 ps,
-SS / TT / FF (sign-off command)    ``mgmt_clk`` 61.8 / 46.1 / 38.0 ps
-core clock skew, insertion at SS   74.2 ps, 305.2 ps from the pin
+static IR drop, worst rail         1.55% (10.8 mV) on VDD at 88.3 mW
+share of the 3% left to your grid  1.45% (10.2 mV)
+setup slack, func, SS / TT / FF    +30.5 / +120.3 / +164.9 ps
+hold slack, func, SS / TT / FF     +25.7 / +15.6 / +9.0 ps
+the same, reserved tracks filled   setup +6.2 / +96.5 / +143.4 ps,
+                                   hold +27.0 / +16.2 / +10.0 ps
+mean register clock arrival,       ``core_clk`` 267.5 / 205.2 / 172.5 ps,
+SS / TT / FF (sign-off command)    ``mgmt_clk`` 61.5 / 45.9 / 37.8 ps
+core clock skew, insertion at SS   74.3 ps, 305.3 ps from the pin
                                    (``make check-clock``, with the
                                    5% derate and the driving cell);
-                                   73.8 ps, 308.9 ps filled
-SRAM clocks against the mean       59.2 ps before to 2.9 ps after
+                                   73.6 ps, 309.0 ps filled
+SRAM clocks against the mean       58.9 ps before to 3.2 ps after
 register at SS                     (``make sram-clock-report``, filled
                                    tracks)
 ================================== ==================================
@@ -370,7 +370,7 @@ without the OCV derate, as the models carry them.
 Open items
 ----------
 
-* With every reserved track filled, setup at SS is met by 11.4 ps. Your
+* With every reserved track filled, setup at SS is met by 6.2 ps. Your
   scan enable must reach the block within the 381 ps budget of the
   constraints.
 * Up to 61.7 um of the clock trunk runs on M6 and M7 tracks beside a

@@ -209,6 +209,15 @@ record gives the kit deck's result.
      - 0
      - 1 router marker, 0 DRC; insertion 305.2 ps
      - 9,800 (52.2% utilization)
+   * - SLVT upper tree, keep-out in the later trunk passes
+     - 2a46b42 to global route, f7fe88a from the trunk on
+     - GDS, hand-off views, the whole sign-off
+     - +30.5 (+6.2 with the reserved tracks filled)
+     - 0 (0 filled)
+     - +9.0 (+10.0 filled)
+     - 0
+     - 0 router markers, 0 DRC; insertion 305.3 ps
+     - 9,803 (52.2% utilization)
 
 ``runs/signoff.csv`` holds the main figures of the whole sign-off run of
 record *Sign-off of the threshold-swapped block*, written by

@@ -83,4 +83,5 @@ that ``trunk_stubs.tcl`` finds no clear M6 track for, so it strays in pass
 track and on the next track, which the router does not judge against held
 wiring. Commit f7fe88a gives the held trunk in passes 1 to 4 the same
 keep-out that the logic sees in the route stage and the ECO. On its build
-the two patches stand on tracks 120 nm apart.
+the two patches stand on tracks 120 nm apart, and the sign-off routing
+check found no marker (record *Development builds for release 1.1*).

@@ -41,10 +41,10 @@ The flow of this commit closes both. Development builds of it (run
 record "Development builds for release 1.1") ran `make signoff` in clean
 clones and give the figures below: every own check passes, setup and
 hold are met in both modes at every corner with the reserved tracks
-empty and filled, and clock insertion is 305 ps against 350 ps. The sign-off command fails on
-one routing marker between two trunk nets, which the last change to the
-trunk passes is meant to clear, and on `rebuilt`, because `handoff/`
-still holds release 1.0's views (both in `signoff/pending`).
+empty and filled, and clock insertion is 305 ps against 350 ps. On the build of f7fe88a the
+sign-off command passed 28 checks with only `rebuilt` failing, because
+`handoff/` then held release 1.0's views; with that build's views
+committed, `rebuilt` passes on it as well.
 
 ### Since release 1.0
 
@@ -70,31 +70,31 @@ still holds release 1.0's views (both in `signoff/pending`).
 - A second LEF abstract has the reserved tracks obstructed, for a chip
   that lays its routes across the stage as pre-routes.
 
-The figures below come from the development build of commit 2a46b42
+The figures below come from the development build of commit f7fe88a
 (run record "Development builds for release 1.1"), whose stages up to
 global routing came from a build of 3b68e9f with the same inputs.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| standard cells at `NUM_BLOCKS` = 8 | about 50,000 (ceiling 100,000 synthesized) | 48,975 synthesized, 60,400 placed and routed | sign-off |
+| standard cells at `NUM_BLOCKS` = 8 | about 50,000 (ceiling 100,000 synthesized) | 48,975 synthesized, 60,402 placed and routed | sign-off |
 | die area (outline at RTL freeze) | at most 42,983 um2 | 42,982 um2, 431.616 x 99.584 um | sign-off, goals |
 | lookups per us (testbench workload) | at least 980 | 984.8 | sign-off, bench |
 | latency | at most 9 cycles | 7 | testbench, every result |
-| setup slack, func, SS / TT / FF | met | +30.4 / +128.1 / +172.3 ps | sign-off; `make closing-timing` |
-| hold slack, func, SS / TT / FF | met | +24.0 / +17.0 / +5.8 ps | sign-off |
-| setup and hold slack, shift, SS / TT / FF | met | setup +548.1 / +650.4 / +705.9 ps, hold +24.0 / +17.0 / +5.8 ps | sign-off |
-| the same with the reserved tracks filled | met | func setup +11.4 / +104.8 / +151.5 ps, hold +26.8 / +17.3 / +9.8 ps; shift setup +534.4 / +640.7 / +698.6 ps, hold as func | `make filled-timing` (sign-off command, filled copy) |
+| setup slack, func, SS / TT / FF | met | +30.5 / +120.3 / +164.9 ps | sign-off; `make closing-timing` |
+| hold slack, func, SS / TT / FF | met | +25.7 / +15.6 / +9.0 ps | sign-off |
+| setup and hold slack, shift, SS / TT / FF | met | setup +546.3 / +649.1 / +704.8 ps, hold +25.7 / +15.6 / +9.0 ps | sign-off |
+| the same with the reserved tracks filled | met | func setup +6.2 / +96.5 / +143.4 ps, hold +27.0 / +16.2 / +10.0 ps; shift setup +531.9 / +639.4 / +697.4 ps, hold as func | `make filled-timing` (sign-off command, filled copy) |
 | flow timing against sign-off | same figures | equal to 0.1 ps in every mode and corner, empty and filled | `make closing-timing` |
 | slew, capacitance, fanout | Liberty and SDC limits | met at every corner, empty and filled | sign-off |
-| router markers, DRC | 0 | 1 corner spacing marker on M4 between two trunk nets; 0 DRC violations, filled copy too | sign-off, `make filled-drc` |
-| static IR drop | 3% per rail | 1.54% VDD (10.8 mV), 1.43% VSS, 88.3 mW | sign-off, workload activity |
-| registers on port paths against the mean clock arrival | within 5% of the period (47.6 ps) | 37.9 ps | sign-off |
-| core clock skew, insertion at SS | 80 ps, 350 ps | 74.2 ps, 305.2 ps empty; 73.8 ps, 308.9 ps filled | `make check-clock`, `make check-clock-filled` |
-| SRAM clocks against the mean register | window in the specification | 59.2 ps before to 2.9 ps after (filled tracks), each SRAM with positive setup and hold slack | `make sram-clock-report` |
-| SLVT share | at most 32% | 6.65% (4,015 of 60,400 cells) | `make check-cells` |
+| router markers, DRC | 0 | 0 router markers, 0 DRC violations, filled copy too | sign-off, `make filled-drc` |
+| static IR drop | 3% per rail | 1.55% VDD (10.8 mV), 1.43% VSS, 88.3 mW | sign-off, workload activity |
+| registers on port paths against the mean clock arrival | within 5% of the period (47.6 ps) | 38.0 ps | sign-off |
+| core clock skew, insertion at SS | 80 ps, 350 ps | 74.3 ps, 305.3 ps empty; 73.6 ps, 309.0 ps filled | `make check-clock`, `make check-clock-filled` |
+| SRAM clocks against the mean register | window in the specification | 58.9 ps before to 3.2 ps after (filled tracks), each SRAM with positive setup and hold slack | `make sram-clock-report` |
+| SLVT share | at most 32% | 6.66% (4,024 of 60,402 cells) | `make check-cells` |
 | utilization | 50% at RTL freeze | 49% placed, 52.2% routed | `make check-floorplan`, sign-off |
-| clock trunk on M6 and M7 apart from pin access | 0 shapes beyond 1 um of a pin | 0 (20,986 shapes below M6, all pin access) | `make check-manufacturing` |
-| padding, reserved tracks, spacing beside them | clean | 43,981 padded cells clean; 155,166 M6 and M7 shapes, none on a reserved track; 0 of 389 M6 and 0 of 1,686 M7 reserved tracks unable to carry a wire | `make check-manufacturing` |
+| clock trunk on M6 and M7 apart from pin access | 0 shapes beyond 1 um of a pin | 0 (20,999 shapes below M6, all pin access) | `make check-manufacturing` |
+| padding, reserved tracks, spacing beside them | clean | 43,981 padded cells clean; 155,683 M6 and M7 shapes, none on a reserved track; 0 of 389 M6 and 0 of 1,686 M7 reserved tracks unable to carry a wire | `make check-manufacturing` |
 | scan shift through every chain | every chain shifts | 8 chains of 79 to 1,435 flops, 10,123 flops, no mismatch | `make scan-shift-routed` |
 | mutants caught | 85% of 30, 70% of 20 control | 100%, 100% | sign-off |
 | line and branch coverage | 90% | 99.47%, 99.06% | sign-off |
@@ -189,7 +189,7 @@ The outline at RTL freeze is die 431.616 x 99.584 um (42,982 um2), core
 - The cut between logic columns 1 and 2 uses 89.9% of its free M4 and M6
   tracks at placement, over the aim of 60%. Global routing has no
   overflow there.
-- The SRAM clocks land from 59.2 ps before to 2.9 ps after the mean
+- The SRAM clocks land from 58.9 ps before to 3.2 ps after the mean
   register arrival at SS (filled tracks), not at the intended 40 ps
   before. Every SRAM keeps positive setup and hold slack
   (`make sram-clock-report`).
