@@ -210,7 +210,7 @@ record gives the kit deck's result.
      - 1 router marker, 0 DRC; insertion 305.2 ps
      - 9,800 (52.2% utilization)
    * - SLVT upper tree, keep-out in the later trunk passes
-     - 2a46b42 to global route, f7fe88a from the trunk on
+     - 3b68e9f to global route, f7fe88a from the trunk on
      - GDS, hand-off views, the whole sign-off
      - +30.5 (+6.2 with the reserved tracks filled)
      - 0 (0 filled)
