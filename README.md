@@ -37,12 +37,12 @@ section "Release 1.0") passes the sign-off command, but its own
 manufacturability check fails on the clock trunk and on the reserved
 tracks beside the supply straps.
 
-The flow of this commit closes both. Development builds of it (run
-record "Development builds for release 1.1") ran `make signoff` in clean
-clones and give the figures below: every own check passes, setup and
-hold are met in both modes at every corner with the reserved tracks
-empty and filled, and clock insertion is 305 ps against 350 ps. On the build of f7fe88a the
-sign-off command passed 28 checks with only `rebuilt` failing, because
+The flow of this commit, last changed in f7fe88a, closes both.
+Development builds (run record "Development builds for release 1.1") ran
+`make signoff` in clean clones and give the figures below: every own
+check passes, setup and hold are met in both modes at every corner with
+the reserved tracks empty and filled, and clock insertion is 305 ps
+against 350 ps. On the build of f7fe88a the sign-off command passed 28 checks with only `rebuilt` failing, because
 `handoff/` then held release 1.0's views; with that build's views
 committed, `rebuilt` passes on it as well.
 
