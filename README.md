@@ -76,7 +76,7 @@ global routing came from a build of 3b68e9f with the same inputs.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| standard cells at `NUM_BLOCKS` = 8 | about 50,000 (ceiling 100,000 synthesized) | 48,975 synthesized, 60,402 placed and routed | sign-off |
+| standard cells at `NUM_BLOCKS` = 8 | about 50,000 (limits plan 50,000; the size check allows 75,000 synthesized) | 48,975 synthesized, 60,402 placed and routed | sign-off |
 | die area (outline at RTL freeze) | at most 42,983 um2 | 42,982 um2, 431.616 x 99.584 um | sign-off, goals |
 | lookups per us (testbench workload) | at least 980 | 984.8 | sign-off, bench |
 | latency | at most 9 cycles | 7 | testbench, every result |
@@ -205,8 +205,6 @@ The outline at RTL freeze is die 431.616 x 99.584 um (42,982 um2), core
   the die's 440 windows (the command's sample).
 - The chip's wires on the reserved tracks are modelled as grounded wires
   (specification, section "Timing budgets").
-- The locked limits give a ceiling of 100,000 synthesized cells, where
-  the requirements estimate about 50,000. The block has 48,975.
 - Flat timing across a hierarchy does not apply: the block is one flat
   level.
 - Figures for paths and power through the SRAMs are estimates, because
