@@ -143,7 +143,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
 
 # Swap the clock gates and upper tree buffers to SLVT
 # Every clock gate, and every buffer that drives another clock buffer or
-# gate, becomes SLVT, and the leaf buffers stay LVT. With the trunk on the
+# gate, becomes SLVT, and the last-level buffers stay LVT. With the trunk on the
 # middle tracks an LVT tree came out at about 359 ps of insertion against the
 # 350 ps limit, and the levels above the leaves carry most of that delay.
 # The leaves stay LVT so that the threshold swap stage can still speed up
@@ -257,9 +257,10 @@ balance_leaf_groups
 puts "Balance buffers: $balance_count"
 detailed_placement
 
-# Split the spread leaf buffers
-# Each last-level buffer whose sinks spread over more than leaf_span, or lie
-# on both sides of an SRAM, gets a copy for every group of nearby sinks, and
+# Split the spread buffers above the sinks
+# Each buffer that feeds no other clock buffer, only registers, SRAMs and
+# clock gates, and whose sinks spread over more than leaf_span, or lie on
+# both sides of an SRAM, gets a copy for every group of nearby sinks, and
 # each copy is placed among its group. A group is cut at the SRAM between its
 # sinks, else at the widest gap along its longer side. The copies share the
 # buffer's input and load the parent net, so the groups are balanced again.
@@ -276,8 +277,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Collect the buffers that drive only sinks
-proc leaf_buffers {block ports} {
+# Collect the buffers that drive no other clock buffer
+# A buffer that drives clock gates is above the last buffer level, since each
+# gate feeds a buffer of its own, so its net is trunk; the others are the
+# last-level buffers. Both are split alike.
+proc sink_buffers {block ports} {
     set buffers {}
     set seen {}
     set pending [lmap port $ports {[$block findBTerm $port] getNet}]
@@ -365,10 +369,17 @@ proc leaf_groups {points span macros} {
 }
 
 set split_buffers 0
+set split_gate_buffers 0
 set moved_buffers 0
 set leaf_copies 0
-foreach buffer [leaf_buffers $block {core_clk mgmt_clk}] {
+foreach buffer [sink_buffers $block {core_clk mgmt_clk}] {
     set net [[lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    set feeds_gate 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set feeds_gate 1
+        }
+    }
     set points {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
@@ -388,6 +399,7 @@ foreach buffer [leaf_buffers $block {core_clk mgmt_clk}] {
         incr moved_buffers
     } else {
         incr split_buffers
+        incr split_gate_buffers $feeds_gate
     }
     set master [$buffer getMaster]
     set index 0
@@ -427,8 +439,9 @@ foreach buffer [leaf_buffers $block {core_clk mgmt_clk}] {
         incr index
     }
 }
-puts "Split $split_buffers leaf buffers wider than $leaf_span um or across an SRAM, adding $leaf_copies copies"
-puts "Moved $moved_buffers leaf buffers beside their sinks"
+puts "Split $split_buffers buffers wider than $leaf_span um or across an SRAM, adding $leaf_copies copies:\
+    [expr {$split_buffers - $split_gate_buffers}] last-level buffers and $split_gate_buffers buffers into clock gates"
+puts "Moved $moved_buffers buffers beside their sinks"
 global_connect
 detailed_placement
 

@@ -13,9 +13,14 @@ namespace eval ::trunk {
 }
 
 # Return the nets from each clock port down to the last buffer level
+# A net is trunk when it feeds a clock buffer or inverter, or a clock gate
+# whose output net is trunk: every net on the way from a clock port to the
+# input of a last-level buffer, through clock gates, is trunk. A clock gate
+# that drives registers directly ends the trunk at its input.
 proc ::trunk::nets {block ports} {
-  set trunk {}
-  set seen {}
+  set order {}
+  set children {}
+  set feeds_buffer {}
   set pending {}
   foreach port $ports {
     set bterm [$block findBTerm $port]
@@ -26,11 +31,12 @@ proc ::trunk::nets {block ports} {
   }
   while {[llength $pending]} {
     set pending [lassign $pending net]
-    if {[dict exists $seen $net]} {
+    if {[dict exists $feeds_buffer $net]} {
       continue
     }
-    dict set seen $net 1
-    set feeds_buffer 0
+    lappend order $net
+    dict set feeds_buffer $net 0
+    dict set children $net {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -39,21 +45,33 @@ proc ::trunk::nets {block ports} {
       set name [[$inst getMaster] getName]
       set is_buffer [regexp {^(BUF|INV|HB[0-9])} $name]
       if {$is_buffer} {
-        set feeds_buffer 1
+        dict set feeds_buffer $net 1
       }
       if {$is_buffer || [string match ICG* $name]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
+            if {!$is_buffer} {
+              dict lappend children $net [$output getNet]
+            }
           }
         }
       }
     }
-    if {$feeds_buffer} {
-      lappend trunk $net
-    }
   }
-  return $trunk
+  # a net is reached before the nets below it, so the nets below are decided
+  # first when the order is walked backwards
+  set is_trunk {}
+  foreach net [lreverse $order] {
+    set trunk [dict get $feeds_buffer $net]
+    foreach child [dict get $children $net] {
+      if {[dict get $is_trunk $child]} {
+        set trunk 1
+      }
+    }
+    dict set is_trunk $net $trunk
+  }
+  return [lmap net $order {expr {[dict get $is_trunk $net] ? $net : [continue]}}]
 }
 
 # Return a net's guides in a form that outlives them

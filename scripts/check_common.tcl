@@ -132,6 +132,73 @@ proc check::is_clock_gate {master} {
   return [regexp {^ICG} [$master getName]]
 }
 
+# Trace the clock networks from their ports
+# Returns a dict from each clock net to a list {role port mixed}. A net is
+# trunk when it feeds a clock buffer or inverter, or a clock gate whose
+# output net is trunk, so that every net from a clock port to the input of a
+# last-level buffer is trunk, through clock gates as well. The other nets
+# are leaves: they feed only registers, SRAMs and clock gates that drive
+# leaves. mixed is 1 for a trunk net that also feeds a register or SRAM.
+proc check::clock_nets {block ports} {
+  set order {}
+  set facts {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || $bterm eq ""} {
+      error "clock port $port is not in the design"
+    }
+    set pending [list [$bterm getNet]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      if {[dict exists $facts $net]} {
+        continue
+      }
+      lappend order $net
+      set buffers 0
+      set sinks 0
+      set gated {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set is_buffer [check::is_buffer $master]
+        set is_gate [check::is_clock_gate $master]
+        if {$is_buffer} {
+          incr buffers
+        } elseif {!$is_gate} {
+          incr sinks
+        }
+        if {$is_buffer || $is_gate} {
+          foreach output [check::signal_terms $inst OUTPUT] {
+            if {[$output getNet] ne "NULL"} {
+              lappend pending [$output getNet]
+              if {$is_gate} {
+                lappend gated [$output getNet]
+              }
+            }
+          }
+        }
+      }
+      dict set facts $net [list $port $buffers $sinks $gated]
+    }
+  }
+  # each net is reached before the nets below it
+  set roles {}
+  foreach net [lreverse $order] {
+    lassign [dict get $facts $net] port buffers sinks gated
+    set trunk [expr {$buffers > 0}]
+    foreach child $gated {
+      if {[lindex [dict get $roles $child] 0] eq "trunk"} {
+        set trunk 1
+      }
+    }
+    dict set roles $net [list [expr {$trunk ? "trunk" : "leaf"}] $port [expr {$trunk && $sinks > 0}]]
+  }
+  return $roles
+}
+
 proc check::signal_terms {inst direction} {
   set terms {}
   foreach iterm [$inst getITerms] {

@@ -12,53 +12,26 @@ check::run "check_manufacturing" {
   set dbu [$block getDbUnitsPerMicron]
 
   # Trace the clock networks from their ports
-  # A net that feeds a clock buffer or inverter lies between the root and the
-  # last buffer level. Nets that feed only registers, clock gates or SRAMs are
-  # leaves, and the clock gates' outputs start new subtrees.
-  set roles {}
-  set pending {}
-  foreach port [check::environment CLOCK_PORTS "core_clk mgmt_clk"] {
-    set bterm [$block findBTerm $port]
-    if {$bterm eq "NULL" || $bterm eq ""} {
-      error "clock port $port is not in the design"
-    }
-    lappend pending [$bterm getNet]
-  }
+  # The trunk is every net from a clock port to the input of a last-level
+  # buffer, through clock gates (check::clock_nets).
+  set roles [check::clock_nets $block [check::environment CLOCK_PORTS "core_clk mgmt_clk"]]
+  set trunk {}
   set mixed 0
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    if {[dict exists $roles $net]} {
+  set gate_inputs 0
+  dict for {net role} $roles {
+    if {[lindex $role 0] ne "trunk"} {
       continue
     }
-    set buffers 0
-    set sinks 0
+    lappend trunk $net
+    incr mixed [lindex $role 2]
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
+      if {[$iterm isInputSignal] && [check::is_clock_gate [[$iterm getInst] getMaster]]} {
+        incr gate_inputs
+        break
       }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      set is_buffer [check::is_buffer $master]
-      if {$is_buffer} {
-        incr buffers
-      } else {
-        incr sinks
-      }
-      if {$is_buffer || [check::is_clock_gate $master]} {
-        foreach output [check::signal_terms $inst OUTPUT] {
-          if {[$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
-      }
-    }
-    dict set roles $net [expr {$buffers > 0 ? "trunk" : "leaf"}]
-    if {$buffers > 0 && $sinks > 0} {
-      incr mixed
     }
   }
-  set trunk [lmap {net role} $roles {expr {$role eq "trunk" ? $net : [continue]}}]
-  puts "Clock nets: [dict size $roles], of which [llength $trunk] lie above the last buffer level ($mixed also feed sinks)"
+  puts "Clock nets: [dict size $roles], of which [llength $trunk] lie above the last buffer level ($gate_inputs feed clock gates, $mixed also feed registers or SRAMs)"
 
   # Check trunk layers
   # Pin access is a via or wire below M6 that lies wholly within 1 um of a pin
@@ -111,7 +84,7 @@ check::run "check_manufacturing" {
     }
   }
   check::expect [expr {[llength $trunk] > 0 && [llength $unrouted] == 0}] "clock trunk routed" \
-    "[llength $trunk] trunk nets, [llength $unrouted] without wires[expr {[llength $unrouted] ? " ([join [lrange $unrouted 0 4] {, }])" : ""}]"
+    "[llength $trunk] trunk nets ($gate_inputs into clock gates), [llength $unrouted] without wires[expr {[llength $unrouted] ? " ([join [lrange $unrouted 0 4] {, }])" : ""}]"
   check::expect [expr {[llength $offenders] == 0}] "clock trunk layers" \
     "$low_shapes shapes below M6, $access_shapes of them pin access, [expr {$low_shapes - $access_shapes}] outside in [llength $offenders] nets[expr {[llength $offenders] ? " ([join [lrange $offenders 0 4] {, }])" : ""}]"
 

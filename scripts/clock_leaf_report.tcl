@@ -41,47 +41,16 @@ check::run "clock_leaf_report" {
   set dbu [$block getDbUnitsPerMicron]
 
   # Trace the clock networks from their ports
-  # A net that feeds a buffer or inverter is part of the trunk. The others
-  # drive only registers, clock gates and SRAMs, and each clock gate output
-  # starts a new subtree.
+  # Leaves are the nets below the last buffer level (check::clock_nets).
+  set visited [check::clock_nets $block [check::environment CLOCK_PORTS "core_clk mgmt_clk"]]
   set leaves {}
-  set visited {}
   set trunk 0
-  foreach port [check::environment CLOCK_PORTS "core_clk mgmt_clk"] {
-    set bterm [$block findBTerm $port]
-    if {$bterm eq "NULL" || $bterm eq ""} {
-      error "clock port $port is not in the design"
-    }
-    set pending [list [$bterm getNet]]
-    while {[llength $pending]} {
-      set pending [lassign $pending net]
-      if {[dict exists $visited $net]} {
-        continue
-      }
-      dict set visited $net 1
-      set buffers 0
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[check::is_buffer $master]} {
-          incr buffers
-        }
-        if {[check::is_buffer $master] || [check::is_clock_gate $master]} {
-          foreach output [check::signal_terms $inst OUTPUT] {
-            if {[$output getNet] ne "NULL"} {
-              lappend pending [$output getNet]
-            }
-          }
-        }
-      }
-      if {$buffers} {
-        incr trunk
-      } else {
-        dict set leaves $net $port
-      }
+  dict for {net role} $visited {
+    lassign $role kind port
+    if {$kind eq "trunk"} {
+      incr trunk
+    } else {
+      dict set leaves $net $port
     }
   }
   puts "Clock nets: [dict size $visited], [dict size $leaves] leaf nets and $trunk above the last buffer level"
