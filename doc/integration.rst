@@ -130,12 +130,19 @@ of skew and 350 ps of insertion delay.
 Resets and bring-up
 -------------------
 
-Both resets are active low and may be asserted and released at any time.
-Each passes a two-stage synchronizer in its own domain, on assertion as
-well as release, so its clock must run while it is low. Hold
-``core_rst_n`` low for at least four ``core_clk`` cycles and
-``mgmt_rst_n`` for at least four ``mgmt_clk`` cycles (16 ns). Either reset
-can be applied alone while the other domain runs.
+Both resets are active low and may be asserted and released at any time
+after power-up. Each asserts at the first edge of its own clock that
+samples its pin low, through one flip-flop, and releases through two, so
+its clock must run while it is low. Hold ``core_rst_n`` low for at least
+four ``core_clk`` cycles and ``mgmt_rst_n`` for at least four ``mgmt_clk``
+cycles (16 ns). Either reset can be applied alone while the other domain
+runs.
+
+At power-up, keep ``core_rst_n`` low until ``mgmt_rst_n`` has been low for
+four ``mgmt_clk`` cycles with ``mgmt_clk`` running. The core's request
+synchronizer is not reset and follows the request, so a core that leaves
+reset first can perform the access that the powered-up register port
+names, which no master made.
 
 ============== =================================================================
 reset          effect
@@ -149,7 +156,10 @@ reset          effect
 ``mgmt_rst_n`` The register port returns to idle with ``reg_ack`` at 0. An
                access that the core has not performed yet is dropped, and one
                that it has keeps its effect. Lookups, writes and the
-               configuration are not affected.
+               configuration are not affected. If the register port owned
+               the staging buffer, it keeps it and ``write_ready`` stays 0:
+               after a management reset alone, write an abandon (``IND_CMD``
+               code 5) when ``STATUS`` bit 3 is 1.
 ============== =================================================================
 
 After power-up or any core reset, software brings the block up in this

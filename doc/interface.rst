@@ -182,7 +182,8 @@ A transfer happens at each rising edge of ``core_clk`` at which
 when all of the following hold:
 
 * the core is not in reset;
-* no table clear is required or running (``STATUS.clear_required`` is 0);
+* no table clear is required or running (``STATUS.clear_required`` and
+  ``STATUS.clear_running`` are 0);
 * the staging buffer is not owned by the register port;
 * no operation that ended with a transfer on this port is still waiting
   or running.
@@ -211,11 +212,15 @@ Operations:
 * A delete or action update with ``write_last`` = 0, and any transfer with
   ``write_operation`` = 3, is taken and ignored.
 * An operation on a way at or above ``floor(N/L)`` is taken and ignored.
+  An incomplete entry is still dropped with ``FLAGS.entry_dropped``
+  whatever its way, and a delete or action update with ``write_last`` = 1
+  still drops any staged segments whatever its way.
 
 The staging buffer belongs to the write port from its first accepted
-transfer until its operation ends, and to the register port from its
-first accepted indirect staging command until that operation ends or is
-abandoned.
+transfer until its operation ends or the buffer is dropped, and to the
+register port from its first accepted indirect staging command until that
+operation ends or is abandoned. A drop empties the buffer and ends the
+write port's ownership (``STATUS`` bit 4 falls).
 
 Commit sequence
 ---------------
@@ -232,8 +237,9 @@ word is written in one free cycle with version 0. For ``L`` > 1:
 3. The head is written with version ``v + 1``, segment 0, the action
    pointer and ``write_entry_valid``.
 
-If the head read is uncorrectable, the head is first written invalid with
-version 0, and steps 2 and 3 follow with version 1. An action update reads
+Every tail carries the entry's valid bit (``write_entry_valid``). If the
+head read is uncorrectable, the head is first written all zero (invalid,
+version 0), and steps 2 and 3 follow with version 1. An action update reads
 the head and rewrites it ``R`` or more cycles later. If that read is
 uncorrectable, the head is written invalid with version 0. In both cases
 ``FLAGS.head_invalidated`` is set, so that software learns that the entry
@@ -245,13 +251,21 @@ Visibility rules, which the testbench scoreboard checks:
 
 * A key sampled at or before the edge of the operation's last transfer
   sees the table as it was before the operation.
-* A key sampled at or after the first edge after that at which
-  ``write_ready`` is sampled 1 again (or ``IND_STATUS.busy`` is read 0,
-  for the register port) sees the table after the operation.
+* A key sampled after the first edge at which ``write_ready`` is
+  sampled 1 again (or ``IND_STATUS.busy`` is read 0, for the register
+  port) sees the table after the operation.
 * A key sampled in between sees the old entry, no hit, or the new entry
   for an entry operation; the old or the new action pointer for an
   action update; the old entry or no hit for a delete. It never hits on a
   mixture of two entries.
+
+The design meets a stricter form of the second rule for the write port:
+a key sampled at the edge at which ``write_ready`` is first sampled 1
+again after the last transfer already sees the table after the operation,
+because that edge comes before the SRAM cycle of the operation's last
+command and the key reaches the SRAM ``PRE_SRAM_STAGES`` cycles after it
+(*Kosciusko-EMT specification*, section "Command timing"). The scoreboard
+checks the rules as listed, from the edge after.
 
 Register port
 -------------
@@ -292,9 +306,15 @@ Resets on the register port:
   and its response data register are not cleared by the core reset. They
   follow the request instead: the acknowledge falls when the synchronized
   request falls, also during a core reset, and the request is low while
-  the management domain is in reset, so these registers have known values
-  after power-up. The effect of a write that was performed before the
-  reset is undone by the reset, as for any register.
+  the management domain is in reset. These registers therefore have known
+  values after power-up under the power-up rule below. The effect of a
+  write that was performed before the reset is undone by the reset, as for
+  any register.
+* At power-up, keep ``core_rst_n`` low until ``mgmt_rst_n`` has been low
+  for four ``mgmt_clk`` cycles with ``mgmt_clk`` running. If the core
+  leaves reset first, the request that the management side powered up
+  with can still be high, and the core performs that access, which no
+  master made.
 * A management reset clears the request but not the held address, write
   flag and write data, because the core can still perform the access in
   the two core cycles by which its synchronizer lags.
@@ -317,8 +337,8 @@ address    name                     type   fields
 ``0x03``   ``FLAGS``                W1C    [0] ``locked``, [1] ``enable_refused``,
                                            [2] ``indirect_refused``, [3] ``clear_refused``,
                                            [4] ``mode_refused``, [5] ``entry_dropped``,
-                                          [6] ``head_invalidated``
-``0x04``   ``COMMAND``              WO     [0] start a table clear
+                                           [6] ``head_invalidated``
+``0x04``   ``COMMAND``              WO     [0] start a table clear; reads 0
 ``0x08``   ``SEED0``                RW     seeds of units 0 to 3, unit 0 in [7:0]
 ``0x09``   ``SEED1``                RW     seeds of units 4 to 7
 ``0x0A``   ``SEED2``                RW     seeds of units 8 and 9
@@ -329,11 +349,14 @@ address    name                     type   fields
 ``0x22``   ``CORRECTED_COUNT``      RW     lookups in which a block of a way corrected an error
 ``0x23``   ``UNCORRECTABLE_COUNT``  RW     lookups in which a block of a way read an
                                            uncorrectable word
-``0x24``   ``COMMIT_COUNT``         RW     entry, delete and action operations that ended
+``0x24``   ``COMMIT_COUNT``         RW     entry, delete and action operations of either
+                                           port that wrote the table; dropped and
+                                           ignored ones are not counted
 ``0x25``   ``STARVED_COUNT``        RW     cycles in which the write unit waited for a free
                                            SRAM cycle and a lookup took it
 ``0x30``   ``IND_ADDR``             RW     [7:0] row, [11:8] block, [15:12] way, [17:16] segment
-``0x31``   ``IND_CMD``              WO     [2:0] operation, [3] last, [4] entry valid
+``0x31``   ``IND_CMD``              WO     [2:0] operation, [3] last, [4] entry valid;
+                                           reads 0
 ``0x32``   ``IND_STATUS``           RO     [0] ``busy``, [1] last read corrected, [2] last
                                            read uncorrectable
 ``0x34``   ``IND_DATA0`` to         RW     128-bit data word, bits 31:0 at ``0x34``
@@ -351,7 +374,8 @@ Configuration rules:
   ``FLAGS.enable_refused``.
 * ``MODE``, the seeds and the key mask can be written only while
   ``enable`` is 0. A write to them while it is 1 is ignored and sets
-  ``FLAGS.locked``. A ``MODE`` write of 3 is ignored and sets
+  ``FLAGS.locked``; for ``MODE`` it sets only ``locked``, whatever its
+  value. A ``MODE`` write of 3 while ``enable`` is 0 is ignored and sets
   ``FLAGS.mode_refused``. A ``MODE`` write that is taken sets
   ``clear_required`` and drops any staged entry.
 * ``COMMAND`` bit 0 starts a table clear when ``enable`` is 0, and is
@@ -360,7 +384,8 @@ Configuration rules:
   of every block with an all-zero word, all blocks in parallel, one row
   per free cycle. ``clear_running`` is 1 until the last row is written,
   and ``clear_required`` falls with it. Because nothing is looked up while
-  ``enable`` is 0, a clear takes 256 core cycles.
+  ``enable`` is 0, a clear takes 256 core cycles. A clear command while a
+  clear runs starts a second clear after the first.
 * A counter counts up by one and wraps at 2^32. A write sets it. If a
   write and an increment fall in the same cycle, the written value is
   kept.
@@ -369,16 +394,22 @@ Indirect access
 ---------------
 
 Write ``IND_ADDR`` and the ``IND_DATA`` words first, then ``IND_CMD``.
-Every command is posted: the register write is acknowledged at once, and
+A command takes ``IND_ADDR`` and ``IND_DATA`` as they are when it is
+written, and later writes to them do not change it. Every command is
+posted: the register write is acknowledged at once, and
 ``IND_STATUS.busy`` is 1 until the operation ends. A command that is
-refused sets ``FLAGS.indirect_refused`` and has no other effect.
+refused sets ``FLAGS.indirect_refused`` and has no other effect. Access
+``IND_DATA`` only while ``busy`` is 0: a read loads it word by word before
+``busy`` falls, and a register write in the same cycle as a result word
+wins.
 
 =====  ==============  ===================================================================
 code   operation       effect
 =====  ==============  ===================================================================
 0      read            reads word ``IND_ADDR.row`` of block ``IND_ADDR.block`` in a free
-                       cycle. The corrected word goes to ``IND_DATA``, and the
-                       corrected and uncorrectable flags to ``IND_STATUS``.
+                       cycle. The corrected word goes to ``IND_DATA``, an
+                       uncorrectable word as read, and the corrected and
+                       uncorrectable flags to ``IND_STATUS``.
 1      raw write       writes ``IND_DATA`` as the whole 128-bit word, check bits
                        included. Refused while ``enable`` is 1.
 2      stage           stores ``IND_DATA[103:0]`` as segment ``IND_ADDR.segment``.
@@ -387,10 +418,16 @@ code   operation       effect
                        ``IND_DATA[115:104]`` and valid bit ``IND_CMD.entry_valid``.
 3      delete          as the write port's delete, to ``IND_ADDR.way`` and ``IND_ADDR.row``
 4      action update   as the write port's, with action ``IND_DATA[115:104]``
-5      abandon         drops the segments that the register port has staged
+5      abandon         drops the segments that the register port has staged. After
+                       the last staging command it has no effect: the commit is
+                       written whole and ``STATUS`` bit 3 stays 1 until it ends.
+6, 7   none            refused
 =====  ==============  ===================================================================
 
-A command other than abandon is refused while ``busy`` is 1. Codes 2 to
+The corrected and uncorrectable flags of ``IND_STATUS`` keep the previous
+read's values until the new read's word returns, and belong to the new
+read once ``busy`` reads 0. A command other than abandon is refused while
+``busy`` is 1. Codes 2 to
 4 are refused while the write port owns the staging buffer or a clear is
 required or running. A read or raw write to a block at or above ``N`` is
 taken and does nothing.
@@ -403,9 +440,13 @@ requests                                             outcome
 ===================================================  ==============================================
 looked-up key and write unit on one SRAM cycle       the key has the cycle, the write unit waits
                                                      and ``STARVED_COUNT`` counts the cycle
-write-port operation and register-port operation     one runs at a time. A waiting clear starts
-both waiting                                         first, then the register port's, then the
-                                                     write port's. A running one is never stopped.
+write-port operation and register-port operation     one runs at a time. An operation runs from
+both waiting                                         two edges after its last transfer or command
+                                                     whenever none runs, also while it waits for
+                                                     free SRAM cycles. Behind a running one, a
+                                                     waiting clear starts first, then the register
+                                                     port's, then the write port's. A running one
+                                                     is never stopped.
 indirect read of a row that a commit is writing      the read comes wholly before or wholly after
                                                      the commit, by which started first
 staging by both ports                                the first owner keeps the buffer. The other
@@ -414,6 +455,13 @@ register write and counter increment in one cycle    the written value is kept
 ``MODE`` write while an operation runs               the operation ends with the chain length that
                                                      it started with. The clear that is then
                                                      required erases its entry.
+clear command or ``MODE`` write against a            staged segments are dropped, so a later last
+write-port entry                                     transfer sets ``entry_dropped``. An entry of
+                                                     either port that was taken but has not
+                                                     started is dropped without ``entry_dropped``.
+                                                     A running entry commits, and the clear then
+                                                     erases it. No entry taken before a clear
+                                                     command survives it.
 ``CONTROL.enable`` change while keys arrive          each key follows ``enable`` as sampled with it
 core reset alone, in mid-traffic                     pipeline and staged entry are dropped,
                                                      ``write_ready`` and ``result_valid`` fall,

@@ -62,7 +62,10 @@ visibility rules allow for the edge at which it was sampled. Keys sampled
 up to the edge of the operation's last transfer must see the table before
 it, keys sampled after the first edge at which ``write_ready`` is sampled 1
 must see the table after it, and keys in between may see either, or a miss
-for an entry operation or delete.
+for an entry operation or delete. The design meets a stricter rule, in
+which a key sampled at that edge itself sees the table after the
+operation (*Kosciusko-EMT specification*, section "Command timing"); the
+model checks the rule from the edge after.
 
 ===============================================  ===========================================
 property                                         failure message
@@ -160,7 +163,10 @@ What you need to know about the choices in this model:
   the reset is performed after it. The last counterexample below shows why
   a core reset must not clear these registers. Because the request is low
   while the management domain is in reset, these registers are known after
-  both resets at power-up.
+  power-up when ``core_rst_n`` stays low until ``mgmt_rst_n`` has been low
+  for four ``mgmt_clk`` cycles with ``mgmt_clk`` running (*Kosciusko-EMT
+  interface*, section "Register port"). If the core leaves reset first, it
+  can perform the access that the powered-up request names.
 
 The model leaves out the address and data values, read data beyond its
 generation, register side effects, and the time an access takes in the

@@ -169,10 +169,27 @@ logic behind them is deeper than the 400 ps that are left. For the same
 reason the staging owner that the register port's refusal logic reads is
 purely registered. A register-port staging command that meets a
 write-port transfer at the same edge is refused one cycle later, and
-``write_ready`` is held low for that cycle. With an L = 4 entry and every
-SRAM cycle free, ``write_ready`` is low for ten cycles after the last
-transfer: one for the input register, one to start the operation, then
-the head read, the gap of ``R``, three tails and the head.
+``write_ready`` is held low for that cycle.
+
+Where the commands fall, with either spare stage and for every operation:
+
+* Each SRAM cycle is numbered by the edge that loads its address, which is
+  edge ``n + PRE`` for a key sampled at edge ``n``.
+* A write-port operation whose last transfer is at edge ``T`` takes the
+  first free cycle from ``T + 5`` on. Each later command takes the first
+  free cycle after the one before, and a write that depends on a read
+  takes none earlier than ``R`` cycles after it.
+* Unless something else holds it low, ``write_ready`` is sampled 1 again
+  at the edge before the cycle of the operation's last command.
+
+With the defaults and every SRAM cycle free, ``write_ready`` is low for 10
+cycles after the last transfer of an L = 4 entry, 8 for L = 2, 3 for an
+L = 1 entry or a delete, and 7 for an action update. For L = 4 the head
+read takes cycle ``T + 5``, the tails ``T + 9`` (``R`` = 4 after the
+read), ``T + 10`` and ``T + 11``, and the head ``T + 12``, so
+``write_ready`` is low from edge ``T + 1`` to ``T + 10`` and sampled 1 at
+``T + 11``. A key sampled at that edge reaches the SRAM at ``T + 14``,
+after the head write, so it already sees the new table.
 
 A read returns through the block's readback register, which is separate
 from the corrected-word register of the lookup path. The readback register
@@ -211,9 +228,9 @@ indirect raw write               one write of the whole word
 No operation reads a word twice, so each ends after at most ``L + 2``
 free cycles and the wait of ``R`` after its read. At full load there is
 one free cycle in sixteen, and a commit at ``L`` = 4 takes about 80 core
-cycles. ``write_ready`` rises again only after the last command of the
-operation has been registered, so every key sampled after ready is seen
-again finds the new table.
+cycles. ``write_ready`` is sampled 1 again at the edge before the cycle
+of the operation's last command, so every key sampled at or after that
+edge finds the new table.
 
 Between the first tail write and the head write the head and the tails
 disagree on the version, so neither the old nor the new key hits. Every
@@ -241,7 +258,7 @@ synchronizer           domain        input                            reset valu
 ====================== ============= ================================ ===========
 core reset             core          ``core_rst_n``                   in reset
 management reset       management    ``mgmt_rst_n``                   in reset
-request                core          request level of the port        0
+request                core          request level of the port        none, follows the request
 acknowledge            management    acknowledge level of the core    1
 ====================== ============= ================================ ===========
 
