@@ -557,6 +557,13 @@ each copy is an ICGx2. The gates are then plain sinks of the core tree,
 and register groups that arrive more than 60 ps before the latest get
 one buffer each until none does (run record *Clock tree with split
 gates*).
+Each tree buffer that feeds no other clock buffer and whose sinks spread
+over more than 20 um, or lie on both sides of an SRAM, is then split into
+one copy for each group of nearby sinks, placed among them, and the
+groups are evened out again (run record *Clock leaf split*). Such a
+buffer is a last-level buffer when it drives registers or SRAMs only,
+and a buffer above that level when it drives clock gates, whose nets are
+trunk.
 ``mgmt_clk`` has a small tree in the west region under the same layer
 rule.
 
@@ -618,7 +625,11 @@ Manufacturability rules
 The rules are built by script from the installed kit and only tighten it.
 
 * Clock nets from the root to the last buffer level are routed on M6 and
-  M7, except for pin access. Pin access is a wire or via below M6 that
+  M7, except for pin access. These trunk nets are every net from a clock
+  pin to the input of a last-level buffer: a net is trunk when it feeds a
+  clock buffer or inverter, or a clock gate whose output net is trunk, so
+  the net from a tree buffer into a clock gate is trunk whenever a buffer
+  follows the gate. Pin access is a wire or via below M6 that
   lies wholly within 1 um of a pin of its own net, which holds the via
   stack and the short jog onto the first free M6 or M7 track.
 * Every cell with five or more pins in the kit LEF, supply pins included,

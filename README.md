@@ -23,9 +23,9 @@ them and the north band above.*
 ![Clock nets](doc/images/clock.png)
 
 *The clock nets alone, drawn by `make clock-picture` from the routed
-database: the trunk from each clock pin to the last buffer level on M6
-and M7 in red, trunk pin access below M6 in orange, and the leaf nets to
-the registers, clock gates and SRAMs in blue.*
+database: the trunk from each clock pin to the last buffer level, through
+the clock gates, on M6 and M7 in red, trunk pin access below M6 in
+orange, and the leaf nets to the registers and SRAMs in blue.*
 
 ## Status
 
@@ -62,8 +62,12 @@ committed, `rebuilt` passes on it as well.
   the trunk.
 - The clock gates and the tree buffers above the last level are SLVT,
   which takes insertion from about 358 ps to about 305 ps at SS.
-- Clock leaf buffers whose sinks spread over 20 um or across an SRAM are
-  split, so no leaf net crosses an SRAM.
+- Tree buffers that feed no other clock buffer and whose sinks spread
+  over 20 um or across an SRAM are split, so no leaf net crosses an SRAM.
+- The clock trunk reaches through clock gates: the net from a tree buffer
+  into a clock gate is trunk whenever a buffer follows the gate, and it is
+  routed in the trunk passes, held with keep-outs and measured by the
+  manufacturability check like the rest of the trunk.
 - The filled copy has every reserved track filled from edge to edge and
   its own run of the sign-off DRC, and the clock report runs on its
   extraction too.
