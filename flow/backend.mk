@@ -68,7 +68,8 @@ $(ROUTE_DB) $(ROUTE_DEF) &: $(BUILD_DIR)/stamps/route
 $(BUILD_DIR)/stamps/eco: $(ROUTE_DB) FORCE
 	$(call stamp,$(ROUTE_DB) flow/setup.tcl flow/eco.tcl flow/eco_round.sh flow/scan_enable.tcl flow/extract.tcl flow/clock_trunk.tcl flow/reserved_fill.tcl flow/wires.tcl constraints/func.sdc $(RULES_FILE),THREADS=$(ROUTE_THREADS))
 
-# Repair in up to three rounds until a round finds nothing to repair. Each
+# Repair in up to four rounds until a round finds nothing to repair, the
+# fourth for slew and capacitance alone. Each
 # round (flow/eco_round.sh) extracts its input in one session and repairs
 # and routes in the next, with the clock trunk held as special wiring and
 # kept clear of the logic's line ends. Then extract the result empty and
@@ -81,7 +82,7 @@ $(ROUTED_DB) $(ROUTED_DEF) &: $(BUILD_DIR)/stamps/eco
 	@mkdir -p $(@D)
 	@rm -f $(@D)/round*.odb $(@D)/round*.def
 	@input=$(ROUTE_DB); \
-	for round in 1 2 3; do \
+	for round in 1 2 3 4; do \
 		$(call ECO_ROUND,$$round,$$input); status=$$?; \
 		if [ $$status -eq 3 ]; then break; fi; \
 		if [ $$status -ne 0 ]; then exit 1; fi; \

@@ -89,7 +89,15 @@ if {![info exists ::env(ECO_CLEAR_PINS)] || [string trim $::env(ECO_CLEAR_PINS)]
         read_spef -corner $corner $::env(ECO_SPEF)
     }
     lassign [timing_summary "Before round $round"] electrical setup hold
-    if {$electrical == 0 && $setup >= 0 && $hold >= 0} {
+
+    # The fourth round repairs slew and capacitance alone
+    # Routing the third round can leave a pin over the slew limit on the
+    # filled tracks, which no later stage could mend without new wires. A setup
+    # or hold repair in the last round could leave new misses with no round
+    # after it, so this round only buffers and sizes for slew and
+    # capacitance, and the threshold swap stage judges setup and hold.
+    set electrical_only [expr {$round >= 4}]
+    if {$electrical == 0 && ($electrical_only || ($setup >= 0 && $hold >= 0))} {
         puts "ECO round $round: no repair needed"
         exit
     }
@@ -103,11 +111,15 @@ if {![info exists ::env(ECO_CLEAR_PINS)] || [string trim $::env(ECO_CLEAR_PINS)]
     # port, and the rest of the scan enable tree fewer and stronger levels;
     # no repair move undoes the tree's detour or its weak levels (see
     # scan_enable.tcl)
-    scan_enable::split $block scan_enable mgmt_clk
-    scan_enable::strengthen $block scan_enable 20 40
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
-    repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -max_utilization 70
+    if {$electrical_only} {
+        repair_design -slew_margin 10 -cap_margin 10
+    } else {
+        scan_enable::split $block scan_enable mgmt_clk
+        scan_enable::strengthen $block scan_enable 20 40
+        repair_design -slew_margin 10 -cap_margin 10
+        repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
+        repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -max_utilization 70
+    }
 
     # Legalize with every unchanged cell locked
     set locked {}
