@@ -75,6 +75,94 @@ proc guide_snapshot {block} {
     return $guides
 }
 
+# Split the nets whose long wire keeps a pin over the slew limit
+# With the wires read from the extraction, repair_design finds no buffer for
+# a net whose slew comes from its wire rather than its driver, such as a
+# buffer that reaches registers over 100 um away. Each net with a pin within
+# margin ps of the kit's 320 ps limit gets one buffer halfway between its
+# driver and the centroid of its loads beyond half the farthest load's
+# distance, which then drives those loads, so each half carries about half
+# of the wire. Clock nets are left alone.
+proc split_long_nets {block margin} {
+    global reports
+    set_max_transition [expr {320 - $margin}] [current_design]
+    set file $reports/long_nets.rpt
+    report_check_types -max_slew -violators > $file
+    set_max_transition 320 [current_design]
+    set channel [open $file]
+    set pins {}
+    foreach line [split [read $channel] \n] {
+        if {[string match "*(VIOLATED)*" $line]} {
+            lappend pins [lindex $line 0]
+        }
+    }
+    close $channel
+    set done {}
+    set count 0
+    foreach name $pins {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\] * \\* ? \\?} $name]]
+        if {[llength $pin] != 1} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $net eq "" || [dict exists $done [$net getName]]
+            || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        dict set done [$net getName] 1
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+            continue
+        }
+        set box [$driver getBBox]
+        set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+        set loads {}
+        set reach 0
+        foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            set load_iterm [sta::sta_to_db_pin $load]
+            if {$load_iterm eq "NULL" || $load_iterm eq ""} {
+                continue
+            }
+            set box [$load_iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+            lappend loads [list $load $x $y $distance]
+            set reach [expr {max($reach, $distance)}]
+        }
+        set far [lmap load $loads {expr {[lindex $load 3] > $reach / 2 ? $load : [continue]}}]
+        if {[llength $far] == 0} {
+            continue
+        }
+        set cx 0
+        set cy 0
+        foreach load $far {
+            incr cx [lindex $load 1]
+            incr cy [lindex $load 2]
+        }
+        set cx [expr {$cx / [llength $far]}]
+        set cy [expr {$cy / [llength $far]}]
+        set load_pins [lmap load $far {lindex $load 0}]
+        set buffer_name long_net_buffer_$count
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins $load_pins \
+            -buffer_name $buffer_name -net_name long_net_$count
+        set inst [$block findInst $buffer_name]
+        $inst setLocation [expr {($x0 + $cx) / 2}] [expr {($y0 + $cy) / 2}]
+        $inst setPlacementStatus PLACED
+        set dbu [$block getDbUnitsPerMicron]
+        puts [format "ECO: %s split at (%.1f, %.1f) um, %d of %d loads behind %s, farthest load %.1f um away" \
+            [$net getName] [expr {($x0 + $cx) / 2.0 / $dbu}] [expr {($y0 + $cy) / 2.0 / $dbu}] \
+            [llength $far] [llength $loads] $buffer_name [expr {double($reach) / $dbu}]]
+        incr count
+    }
+    puts "ECO: $count long nets split for slew"
+}
+
 # Repair, unless this session only routes a round again
 # A round whose router stopped on a pin without access point is routed again
 # from the database saved just before, with the wires of that pin's net
@@ -113,6 +201,7 @@ if {![info exists ::env(ECO_CLEAR_PINS)] || [string trim $::env(ECO_CLEAR_PINS)]
     # scan_enable.tcl)
     if {$electrical_only} {
         repair_design -slew_margin 10 -cap_margin 10
+        split_long_nets $block 10
     } else {
         scan_enable::split $block scan_enable mgmt_clk
         scan_enable::strengthen $block scan_enable 20 40
