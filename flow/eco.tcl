@@ -151,13 +151,15 @@ proc split_long_nets {block margin} {
         set buffer_name long_net_buffer_$count
         insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins $load_pins \
             -buffer_name $buffer_name -net_name long_net_$count
-        set inst [$block findInst $buffer_name]
+        # insert_buffer may add a number to the names, so the buffer is found
+        # as the new driver of the first far load
+        set inst [[[[sta::sta_to_db_pin [lindex $load_pins 0]] getNet] getFirstOutput] getInst]
         $inst setLocation [expr {($x0 + $cx) / 2}] [expr {($y0 + $cy) / 2}]
         $inst setPlacementStatus PLACED
         set dbu [$block getDbUnitsPerMicron]
         puts [format "ECO: %s split at (%.1f, %.1f) um, %d of %d loads behind %s, farthest load %.1f um away" \
             [$net getName] [expr {($x0 + $cx) / 2.0 / $dbu}] [expr {($y0 + $cy) / 2.0 / $dbu}] \
-            [llength $far] [llength $loads] $buffer_name [expr {double($reach) / $dbu}]]
+            [llength $far] [llength $loads] [$inst getName] [expr {double($reach) / $dbu}]]
         incr count
     }
     puts "ECO: $count long nets split for slew"
