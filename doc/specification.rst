@@ -600,7 +600,17 @@ shapes before it is written. A net that finds no room is left to the later
 router passes, and a drawn net carries the property ``trunk_drawn`` and is
 never routed again.
 
-That round's wires can still leave a pin over the slew limit or a setup
+After the logic is routed, the timing ECO repairs on the extraction with
+the reserved tracks filled, in up to four rounds, each of which routes
+again only the nets whose pins changed or moved, with the trunk held. The
+first three repair slew, capacitance, setup and hold. The fourth repairs
+slew and capacitance alone, so that it leaves no new setup or hold miss
+behind, and splits each net whose long wire keeps a pin within 10 ps of
+the 320 ps limit with one buffer halfway between the driver and the far
+loads, which the resizer does not do on extracted wires (run record
+*Clock trunk through clock gates*).
+
+The last round's wires can still leave a pin over the slew limit or a setup
 path short, which only more routing could mend by resizing. The last
 stage therefore swaps cells to their SLVT twins, which have the same
 footprint and pins in the kit, so that no wire changes: at SS in the

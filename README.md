@@ -120,7 +120,7 @@ the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with
 |---|---|
 | `make ci` | the landing checks below; this is the test command |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage into `build/` |
-| `make clock`, `make global-route`, `make route`, `make eco`, `make gds` | clock trees, routing (the clock trunk alone first, on the middle tracks of each group of four, then the logic round it with the trunk held and kept clear of the logic), the timing ECO in up to three rounds on the extraction with the reserved tracks filled, the threshold swap of cells short of slew, setup or clock arrival to their SLVT twins without any wire change, and the GDS |
+| `make clock`, `make global-route`, `make route`, `make eco`, `make gds` | clock trees, routing (the clock trunk alone first, on the middle tracks of each group of four, then the logic round it with the trunk held and kept clear of the logic), the timing ECO in up to four rounds on the extraction with the reserved tracks filled (the fourth for slew and capacitance alone, splitting long nets), the threshold swap of cells short of slew, setup or clock arrival to their SLVT twins without any wire change, and the GDS |
 | `make closing-timing` | each mode and corner timed in a session of its own on the flow's extraction, with the reserved tracks empty and filled, as the sign-off command times them |
 | `make sram-clock-report` | each SRAM's clock arrival against the mean register, with the slack of its paths |
 | `make picture`, `make clock-picture` | the routed layout and the clock nets alone, as in `doc/images/` |
