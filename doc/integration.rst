@@ -349,25 +349,25 @@ Figures of the current build
 ----------------------------
 
 Every figure below was measured on the routed database of the
-development build of commit f7fe88a (run record *Development builds for
-release 1.1*). Update this section whenever the routed block changes.
+development build of commit 73769c6 (run record *Clock trunk through clock
+gates*). Update this section whenever the routed block changes.
 
 ================================== ==================================
 figure                             value
 ================================== ==================================
-static IR drop, worst rail         1.55% (10.8 mV) on VDD at 88.3 mW
-share of the 3% left to your grid  1.45% (10.2 mV)
-setup slack, func, SS / TT / FF    +30.5 / +120.3 / +164.9 ps
-hold slack, func, SS / TT / FF     +25.7 / +15.6 / +9.0 ps
-the same, reserved tracks filled   setup +6.2 / +96.5 / +143.4 ps,
-                                   hold +27.0 / +16.2 / +10.0 ps
-mean register clock arrival,       ``core_clk`` 267.5 / 205.2 / 172.5 ps,
-SS / TT / FF (sign-off command)    ``mgmt_clk`` 61.5 / 45.9 / 37.8 ps
-core clock skew, insertion at SS   74.3 ps, 305.3 ps from the pin
+static IR drop, worst rail         1.63% (11.4 mV) on VDD at 88.3 mW
+share of the 3% left to your grid  1.37% (9.6 mV)
+setup slack, func, SS / TT / FF    +30.9 / +124.8 / +169.5 ps
+hold slack, func, SS / TT / FF     +27.5 / +16.8 / +7.2 ps
+the same, reserved tracks filled   setup +9.1 / +99.5 / +146.6 ps,
+                                   hold +27.9 / +17.2 / +7.3 ps
+mean register clock arrival,       ``core_clk`` 268.9 / 206.2 / 173.4 ps,
+SS / TT / FF (sign-off command)    ``mgmt_clk`` 62.2 / 46.4 / 38.1 ps
+core clock skew, insertion at SS   72.1 ps, 305.7 ps from the pin
                                    (``make check-clock``, with the
                                    5% derate and the driving cell);
-                                   73.6 ps, 309.0 ps filled
-SRAM clocks against the mean       58.9 ps before to 3.2 ps after
+                                   71.8 ps, 309.4 ps filled
+SRAM clocks against the mean       58.3 ps before to 2.5 ps after
 register at SS                     (``make sram-clock-report``, filled
                                    tracks)
 ================================== ==================================
@@ -380,10 +380,10 @@ without the OCV derate, as the models carry them.
 Open items
 ----------
 
-* With every reserved track filled, setup at SS is met by 6.2 ps. Your
+* With every reserved track filled, setup at SS is met by 9.1 ps. Your
   scan enable must reach the block within the 381 ps budget of the
   constraints.
-* Up to 61.7 um of the clock trunk runs on M6 and M7 tracks beside a
+* Up to 157.8 um of the clock trunk runs on M6 and M7 tracks beside a
   reserved track, where the last two trunk passes found no middle track.
 * Hold constraints and setup constraints are single values at a sharp
   input edge. A slow edge from your driver is not in them.

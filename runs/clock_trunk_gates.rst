@@ -1,5 +1,5 @@
 Clock trunk through clock gates
-==============================
+===============================
 
 The trunk rule of the requirements covers every clock net from the root to
 the last buffer level. After the gates are split by location, each gated
@@ -18,8 +18,9 @@ All runs below are of one development build in a clean clone of the
 project beside its folder, ``make signoff`` with an empty build folder, 4
 threads up to placement and 8 from global routing on. Synthesis to
 placement ran from eb41a54, whose inputs to those stages are the same as
-cc67569's; every later stage ran from cc67569, then from 2a8099c on from
-the fourth ECO round.
+cc67569's; the stages up to the third ECO round ran from cc67569, and
+the fourth ECO round and every stage after it from 73769c6. The ECO
+changes between the two touch only the fourth round.
 
 Trunk nets
 ----------
@@ -126,8 +127,8 @@ A fourth round now repairs slew and capacitance alone. With
 changed nothing: on extracted wires the resizer buffers no net whose slew
 comes from the wire. The round therefore also splits each net with a pin
 within 10 ps of the limit with one BUFx6f halfway between its driver and
-its far loads (2a8099c and the fix to find the buffer by its load, run
-from that commit on). On this build it split 9 nets, one of them twice
+its far loads (2a8099c, with the buffer found as the new driver of its
+first load in 73769c6, from which the round ran). On this build it split 9 nets, one of them twice
 (the far half of the first split still held a listed pin):
 
 .. code-block:: text
@@ -138,5 +139,80 @@ from that commit on). On this build it split 9 nets, one of them twice
    ECO round 4: 463 cells new, resized, moved or beside them, 8 wires cleared by the global route, 629 more cleared
 
 Round 4 was run by hand with the recipe's command on the build's
-``round3.odb`` (rounds 1 to 3 have the same inputs at 2a8099c), then
+``round3.odb`` (rounds 1 to 3 run the same at 73769c6), then
 ``make signoff`` went on from it. It routed in 687 s with 0 violations.
+
+Result
+------
+
+``make signoff`` went on from round 4 (threshold swap: 1 cell, an
+AOI21x1 to SLVT):
+
+.. code-block:: text
+
+   SIGNOFF FAIL exact_match_table (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+   filled timing: 8 passed (slack, electrical and the rest); filled DRC: passed
+   checks: 9 passed, 0 failed
+
+With the views of this build committed (ff0e3e5), ``signoff run
+signoff/exact_match_table.toml -j 6`` on the same build, in the same
+clone at ff0e3e5:
+
+.. code-block:: text
+
+   SIGNOFF PASS exact_match_table: 30 passed; not applicable: frozen, antenna, levels, faults
+
+This is a development build, not the run of record: its stages were
+resumed by hand at round 4, and the sign-off that passed ran on a build
+made before its views were committed.
+
+===============================================  ==========================  ==========================
+figure                                           f7fe88a build               this build (73769c6)
+===============================================  ==========================  ==========================
+setup, func, SS / TT / FF                        +30.5 / +120.3 / +164.9 ps  +30.9 / +124.8 / +169.5 ps
+hold, func, SS / TT / FF                         +25.7 / +15.6 / +9.0 ps     +27.5 / +16.8 / +7.2 ps
+setup, shift, SS / TT / FF                       +546.3 / +649.1 / +704.8    +543.9 / +647.6 / +703.6
+filled, func setup SS / TT / FF                  +6.2 / +96.5 / +143.4 ps    +9.1 / +99.5 / +146.6 ps
+filled, func hold SS / TT / FF                   +27.0 / +16.2 / +10.0 ps    +27.9 / +17.2 / +7.3 ps
+filled, shift setup SS / TT / FF                 +531.9 / +639.4 / +697.4    +530.1 / +638.0 / +696.3
+core skew / insertion, SS, empty                 74.3 / 305.3 ps             72.1 / 305.7 ps
+core skew / insertion, SS, filled                73.6 / 309.0 ps             71.8 / 309.4 ps
+port registers against the mean clock, SS        38.0 ps                     36.2 ps (limit 47.6)
+SRAM clocks against the mean (filled)            -58.9 to +3.2 ps            -58.3 to +2.5 ps
+static IR drop, VDD / VSS                        1.55% / 1.43%               1.63% (11.4 mV) / 1.43%
+power, workload at TT                            88.3 mW                     88.3 mW (leakage 1.2 mW)
+placed cells, utilization                        60,402, 52.2%               60,432, 52.2%
+SLVT share                                       6.66% (4,024 cells)         6.79% (4,101 cells)
+threshold swap                                   8 cells                     1 cell
+trunk nets (into clock gates)                    not counted                 1,378 (222)
+trunk shapes below M6, all pin access            20,999                      24,785
+trunk on M6 and M7, beside a reserved track      7,290.9 um, 61.7 um         8,538.7 um, 157.8 um
+reserved tracks unable to carry a wire           0 and 0 (155,683 shapes)    0 and 0 (156,492 shapes)
+leaf nets (routed length <10/10-20/20-40/40-80)  --                          426 / 615 / 115 / 3, none past an SRAM
+router markers, DRC                              0, 0                        0, 0
+===============================================  ==========================  ==========================
+
+The leaf report (``make clock-leaf-report``) now counts 1,159 leaf nets
+against 1,378 trunk nets; the f7fe88a figures of the clock leaf split
+record counted the nets into clock gates as leaves and are not comparable.
+Flow timing (``make closing-timing``) equals the sign-off command's
+figures to 0.1 ps in every mode and corner, empty and filled.
+
+Hand-off views of this build (``make handoff-manifest``, bytes, SHA-256):
+
+.. code-block:: text
+
+   exact_match_table.gds 138908466 29b404aac99db25fd768b1716b9224167183980fdea0c710aac655c6b4d2d35d
+   exact_match_table.lef 238403 08f5fd5a97b5918bc4454c2fe8be4e84779bdfdb9036967ad606338ba63ac9c0
+   exact_match_table_obstructed.lef 161938 4c7767b2504a901bcdcc701781488d27b5ae39ba58092f6613829861910380d9
+   exact_match_table.v 7740370 78a68cd588f48fbb19c7f180b7aba43db2fe1aca022f432185bf0eb35b42b40b
+   exact_match_table.spef 125068727 42af0c32e2b9b87a90bd743aee4dd867595c6ed5020148ca56d71f0a63521e9c
+   exact_match_table_filled.spef 123352398 16e303389dad0f769a62bd17e19b4a17990a8edcaacaf9f3833be6c29ec2352c
+   exact_match_table_slow.lib 437711 0bf98b12dfd7c846e70478453307bd73f886001a8d87186eb08896e3cb1174a9
+   exact_match_table_typical.lib 437291 a0ebad425bd5008fc5e628e27e80bea7fa236706f31160c2061fc40ea1e64309
+   exact_match_table_fast.lib 437103 41a840a19e0b38433322e5abb22d8e48f34b09345426bf12918e96de917c0fe7
+   exact_match_table_slow_filled.lib 437727 169fa205b333c1caee1f347b2b1d34f9980b513a4c1275f3e94be3a52b73e69a
+   exact_match_table_typical_filled.lib 437294 879149908e69e33ef8ad0e3f8fbb6124c63f766c7fc3d43ed94e6c397cb1582f
+   exact_match_table_fast_filled.lib 437152 0816266a903b1148c618e478a0443fb2eb7927d2d20455353a24e0aa12682823
+   func.sdc 323428 4da0f0cfe1a5c3dd5889e74741fb29bd54ac67e44ab14811d21859c9f4ee3132
+   shift.sdc 342340 f983c2b86a8be3d8ba679692ed26015a5a58ab1fd93e1fcba0c96fb4c1500d9a

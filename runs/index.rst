@@ -218,6 +218,15 @@ record gives the kit deck's result.
      - 0
      - 0 router markers, 0 DRC; insertion 305.3 ps
      - 9,803 (52.2% utilization)
+   * - trunk through clock gates, fourth ECO round, clean clone
+     - eb41a54 to placement, cc67569 to ECO round 3, 73769c6 from round 4
+     - GDS, hand-off views, the whole sign-off (SIGNOFF PASS with its views)
+     - +30.9 (+9.1 with the reserved tracks filled)
+     - 0 (0 filled)
+     - +7.2 (+7.3 filled)
+     - 0
+     - 0 router markers, 0 DRC; insertion 305.7 ps; 1,378 trunk nets
+     - 9,816 (52.2% utilization)
 
 ``runs/signoff.csv`` holds the main figures of the whole sign-off run of
 record *Sign-off of the threshold-swapped block*, written by
@@ -250,3 +259,4 @@ Records:
 * *SLVT upper clock tree*
 * *Trunk pass rerun*
 * *Development builds for release 1.1*
+* *Clock trunk through clock gates*

@@ -31,20 +31,23 @@ orange, and the leaf nets to the registers and SRAMs in blue.*
 
 **The block is not signed off.** The requirements call it signed off when
 one `make signoff` from a clean checkout gives SIGNOFF PASS and the
-project's own scripts pass. That run has not yet been made on the flow
-of release 1.1, and release 1.1 is not made. Release 1.0 (commit d0d1bc3,
-section "Release 1.0") passes the sign-off command, but its own
+project's own scripts pass. That run of record has not been made on the
+flow of this commit, and release 1.1 is not made. Release 1.0 (commit
+d0d1bc3, section "Release 1.0") passes the sign-off command, but its own
 manufacturability check fails on the clock trunk and on the reserved
 tracks beside the supply straps.
 
-The flow of this commit, last changed in f7fe88a, closes both.
-Development builds (run record "Development builds for release 1.1") ran
-`make signoff` in clean clones and give the figures below: every own
-check passes, setup and hold are met in both modes at every corner with
-the reserved tracks empty and filled, and clock insertion is 305 ps
-against 350 ps. On the build of f7fe88a the sign-off command passed 28 checks with only `rebuilt` failing, because
-`handoff/` then held release 1.0's views; with that build's views
-committed, `rebuilt` passes on it as well.
+The flow of this commit was last changed in 73769c6. It takes the clock
+trunk through the clock gates, as the trunk rule asks, and repairs slew
+alone in a fourth ECO round. Its development build (run record "Clock
+trunk through clock gates") ran `make signoff` in a clean clone beside
+the project folder with an empty build folder: the sign-off command
+passed 29 checks and failed only `rebuilt`, because `handoff/` then held
+the views of the f7fe88a build, and the own checks passed 9 of 9. With
+that build's views committed (ff0e3e5), `signoff run
+signoff/exact_match_table.toml -j 6` on the same build gave **SIGNOFF
+PASS** (30 passed; not applicable: frozen, antenna, levels, faults), exit
+0. Every figure below comes from that build.
 
 ### Since release 1.0
 
@@ -68,37 +71,39 @@ committed, `rebuilt` passes on it as well.
   into a clock gate is trunk whenever a buffer follows the gate, and it is
   routed in the trunk passes, held with keep-outs and measured by the
   manufacturability check like the rest of the trunk.
+- A fourth ECO round repairs slew and capacitance alone and splits nets
+  whose long wire keeps a pin near the slew limit.
 - The filled copy has every reserved track filled from edge to edge and
   its own run of the sign-off DRC, and the clock report runs on its
   extraction too.
 - A second LEF abstract has the reserved tracks obstructed, for a chip
   that lays its routes across the stage as pre-routes.
 
-The figures below come from the development build of commit f7fe88a
-(run record "Development builds for release 1.1"), whose stages up to
-global routing came from a build of 3b68e9f with the same inputs.
+The figures below come from the development build of 73769c6 (run
+record "Clock trunk through clock gates"), the sign-off figures from its
+SIGNOFF PASS run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| standard cells at `NUM_BLOCKS` = 8 | about 50,000 (limits plan 50,000; the size check allows 75,000 synthesized) | 48,975 synthesized, 60,402 placed and routed | sign-off |
+| standard cells at `NUM_BLOCKS` = 8 | about 50,000 (limits plan 50,000; the size check allows 75,000 synthesized) | 48,975 synthesized, 60,432 placed and routed | sign-off |
 | die area (outline at RTL freeze) | at most 42,983 um2 | 42,982 um2, 431.616 x 99.584 um | sign-off, goals |
 | lookups per us (testbench workload) | at least 980 | 984.8 | sign-off, bench |
 | latency | at most 9 cycles | 7 | testbench, every result |
-| setup slack, func, SS / TT / FF | met | +30.5 / +120.3 / +164.9 ps | sign-off; `make closing-timing` |
-| hold slack, func, SS / TT / FF | met | +25.7 / +15.6 / +9.0 ps | sign-off |
-| setup and hold slack, shift, SS / TT / FF | met | setup +546.3 / +649.1 / +704.8 ps, hold +25.7 / +15.6 / +9.0 ps | sign-off |
-| the same with the reserved tracks filled | met | func setup +6.2 / +96.5 / +143.4 ps, hold +27.0 / +16.2 / +10.0 ps; shift setup +531.9 / +639.4 / +697.4 ps, hold as func | `make filled-timing` (sign-off command, filled copy) |
+| setup slack, func, SS / TT / FF | met | +30.9 / +124.8 / +169.5 ps | sign-off; `make closing-timing` |
+| hold slack, func, SS / TT / FF | met | +27.5 / +16.8 / +7.2 ps | sign-off |
+| setup and hold slack, shift, SS / TT / FF | met | setup +543.9 / +647.6 / +703.6 ps, hold +27.5 / +16.8 / +7.2 ps | sign-off |
+| the same with the reserved tracks filled | met | func setup +9.1 / +99.5 / +146.6 ps, hold +27.9 / +17.2 / +7.3 ps; shift setup +530.1 / +638.0 / +696.3 ps, hold as func; slew and capacitance met | `make filled-timing` (sign-off command, filled copy) |
 | flow timing against sign-off | same figures | equal to 0.1 ps in every mode and corner, empty and filled | `make closing-timing` |
 | slew, capacitance, fanout | Liberty and SDC limits | met at every corner, empty and filled | sign-off |
 | router markers, DRC | 0 | 0 router markers, 0 DRC violations, filled copy too | sign-off, `make filled-drc` |
-| static IR drop | 3% per rail | 1.55% VDD (10.8 mV), 1.43% VSS, 88.3 mW | sign-off, workload activity |
-| registers on port paths against the mean clock arrival | within 5% of the period (47.6 ps) | 38.0 ps | sign-off |
-| core clock skew, insertion at SS | 80 ps, 350 ps | 74.3 ps, 305.3 ps empty; 73.6 ps, 309.0 ps filled | `make check-clock`, `make check-clock-filled` |
-| SRAM clocks against the mean register | window in the specification | 58.9 ps before to 3.2 ps after (filled tracks), each SRAM with positive setup and hold slack | `make sram-clock-report` |
-| SLVT share | at most 32% | 6.66% (4,024 of 60,402 cells) | `make check-cells` |
+| static IR drop | 3% per rail | 1.63% VDD (11.4 mV), 1.43% VSS, 88.3 mW | sign-off, workload activity |
+| registers on port paths against the mean clock arrival | within 5% of the period (47.6 ps) | 36.2 ps | sign-off |
+| core clock skew, insertion at SS | 80 ps, 350 ps | 72.1 ps, 305.7 ps empty; 71.8 ps, 309.4 ps filled | `make check-clock`, `make check-clock-filled` |
+| SRAM clocks against the mean register | window in the specification | 58.3 ps before to 2.5 ps after (filled tracks), each SRAM with positive setup and hold slack | `make sram-clock-report` |
+| SLVT share | at most 32% | 6.79% (4,101 of 60,432 cells) | `make check-cells` |
 | utilization | 50% at RTL freeze | 49% placed, 52.2% routed | `make check-floorplan`, sign-off |
-| clock trunk on M6 and M7 apart from pin access | 0 shapes beyond 1 um of a pin | 0 (20,999 shapes below M6, all pin access) | `make check-manufacturing` |
-| padding, reserved tracks, spacing beside them | clean | 43,981 padded cells clean; 155,683 M6 and M7 shapes, none on a reserved track; 0 of 389 M6 and 0 of 1,686 M7 reserved tracks unable to carry a wire | `make check-manufacturing` |
+| clock trunk on M6 and M7 apart from pin access | 0 shapes beyond 1 um of a pin | 0 in 1,378 trunk nets, 222 of them into clock gates (24,785 shapes below M6, all pin access) | `make check-manufacturing` |
+| padding, reserved tracks, spacing beside them | clean | 43,981 padded cells clean; 156,492 M6 and M7 shapes, none on a reserved track; 0 of 389 M6 and 0 of 1,686 M7 reserved tracks unable to carry a wire | `make check-manufacturing` |
 | scan shift through every chain | every chain shifts | 8 chains of 79 to 1,435 flops, 10,123 flops, no mismatch | `make scan-shift-routed` |
 | mutants caught | 85% of 30, 70% of 20 control | 100%, 100% | sign-off |
 | line and branch coverage | 90% | 99.47%, 99.06% | sign-off |
@@ -193,12 +198,20 @@ The outline at RTL freeze is die 431.616 x 99.584 um (42,982 um2), core
 - The cut between logic columns 1 and 2 uses 89.9% of its free M4 and M6
   tracks at placement, over the aim of 60%. Global routing has no
   overflow there.
-- The SRAM clocks land from 58.9 ps before to 3.2 ps after the mean
+- The SRAM clocks land from 58.3 ps before to 2.5 ps after the mean
   register arrival at SS (filled tracks), not at the intended 40 ps
   before. Every SRAM keeps positive setup and hold slack
   (`make sram-clock-report`).
 - Trunk passes 3 and 4 may use the tracks beside reserved ones, and
-  61.7 um of the 7,291 um of trunk on M6 and M7 does.
+  157.8 um of the 8,539 um of trunk on M6 and M7 does.
+- The testbench scoreboard checks visibility from the edge after the one
+  at which `write_ready` is sampled 1 again. The stricter rule in the
+  interface, that a key sampled at that edge already sees the operation,
+  follows from the command timing in the specification and is not checked
+  by a test.
+- The fourth ECO round lists the pins near the slew limit once and splits
+  the net each of them is on when it reaches it, so a net already split
+  can be split again at its far half (one net on the current build).
 - The held trunk is rebuilt from its wires' segments and vias, without
   the router's small patch shapes, and the drawn short trunk nets use
   spacings taken from the kit's tables by hand, with M1 not checked. The
