@@ -108,7 +108,7 @@ SIGNOFF PASS run.
 | mutants caught | 85% of 30, 70% of 20 control | 100%, 100% | sign-off |
 | line and branch coverage | 90% | 99.47%, 99.06% | sign-off |
 | east-west wires at the worst macro-pair cut | under 60% of free tracks | 89.9% (column 1 to 2, at placement), no global-route overflow | placement cut report |
-| CI time | about 20 minutes | 14.8 minutes at 4 threads (15 passed, 0 failed), beside a layout build | `.ci/run` on a clean clone of ef7900f, empty HOME |
+| CI time | about 20 minutes | 15.2 minutes at 4 threads (15 passed, 0 failed) | `.ci/run` on a clean clone of 3d75650, empty HOME |
 
 Every figure names its run. The run records in `runs/` give the tool
 lines behind them.
@@ -157,10 +157,10 @@ do not depend on each other run side by side in lanes sized so that no
 more than `THREADS` threads are busy, and every check after placement reads
 the database that the place step built. Each step keeps its log in
 `build/ci/`. The run ends with the time of each step and a line of the form
-`N passed, N failed`. It took 14.8 minutes at 4 threads on a clean clone
-of commit ef7900f through `.ci/run` with an empty HOME (15 passed, 0
-failed), of which placement took 9.0 minutes, while a layout build shared
-the machine.
+`N passed, N failed`. It took 15.2 minutes at 4 threads on a clean clone
+of commit 3d75650 through `.ci/run` with an empty HOME (15 passed, 0
+failed), of which placement took 8.7 minutes, on an otherwise idle
+machine.
 
 ## RTL freeze
 
