@@ -348,9 +348,9 @@ the views that it finds built.
 Figures of the current build
 ----------------------------
 
-Every figure below was measured on the routed database of the
-development build of commit 73769c6 (run record *Clock trunk through clock
-gates*). Update this section whenever the routed block changes.
+Every figure below was measured on the routed database of release 1.1,
+built by the run of record from commit 234a589 (run record *Run of record
+for release 1.1*). Update this section whenever the routed block changes.
 
 ================================== ==================================
 figure                             value

@@ -517,12 +517,9 @@ ladders on M6 every 32 groups, M7 every 22, M8 5.376 um     1.67 / 1.63%
 ==========================================================  ============
 
 The last row is built. With the 0.16 um straps the sign-off command
-measured 2.57% on the routed block. On the ladder grid it measured 1.43%
-on the development build of 72be26b (run record *Power grid ladders and
-trunk keep-out*), 1.55% on VDD and 1.43% on VSS on the build of
-f7fe88a (run record *Development builds for release 1.1*), and 1.63% on
-VDD and 1.43% on VSS on the build of 73769c6 (run record *Clock trunk
-through clock gates*), which leaves 1.37% of the 3% to the chip.
+measured 2.57% on the routed block of release 1.0. On the routed block of
+release 1.1 it measures 1.63% on VDD and 1.43% on VSS (run record *Run of
+record for release 1.1*), which leaves 1.37% of the 3% to the chip.
 
 Clock tree
 ----------

@@ -227,10 +227,19 @@ record gives the kit deck's result.
      - 0
      - 0 router markers, 0 DRC; insertion 305.7 ps; 1,378 trunk nets
      - 9,816 (52.2% utilization)
+   * - run of record for release 1.1, clean clone
+     - 234a589 (flow last changed in 73769c6)
+     - make signoff: GDS, hand-off views, the whole sign-off (SIGNOFF PASS, own checks 9 of 9)
+     - +30.9 (+9.1 with the reserved tracks filled)
+     - 0 (0 filled)
+     - +7.2 (+7.3 filled)
+     - 0
+     - 0 router markers, 0 DRC; insertion 305.7 ps; 1,378 trunk nets
+     - 9,816 (52.2% utilization)
 
 ``runs/signoff.csv`` holds the main figures of the whole sign-off run of
-record *Sign-off of the threshold-swapped block*, written by
-``signoff run --record``. Later runs are compared with it.
+record *Run of record for release 1.1*, written by ``signoff run
+--record``. Later runs are compared with it.
 
 Records:
 
@@ -260,3 +269,4 @@ Records:
 * *Trunk pass rerun*
 * *Development builds for release 1.1*
 * *Clock trunk through clock gates*
+* *Run of record for release 1.1*

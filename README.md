@@ -29,59 +29,18 @@ orange, and the leaf nets to the registers and SRAMs in blue.*
 
 ## Status
 
-**The block is not signed off.** The requirements call it signed off when
-one `make signoff` from a clean checkout gives SIGNOFF PASS and the
-project's own scripts pass. That run of record has not been made on the
-flow of this commit, and release 1.1 is not made. Release 1.0 (commit
-d0d1bc3, section "Release 1.0") passes the sign-off command, but its own
-manufacturability check fails on the clock trunk and on the reserved
-tracks beside the supply straps.
+**The block is signed off.** One `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of commit 234a589, with an empty build folder, gave
+**SIGNOFF PASS** (29 passed; not applicable: frozen, antenna, levels,
+faults, and record, which a `--record` run writes instead of comparing)
+and the project's own scripts passed 9 of 9, exit status 0, in 11,173 s
+(run record "Run of record for release 1.1"). `runs/signoff.csv` holds
+that run's figures. Release 1.1 is made from this build (section
+"Release 1.1"); release 1.0 is commit d0d1bc3 (section "Release 1.0").
+No item is pending.
 
-The flow of this commit was last changed in 73769c6. It takes the clock
-trunk through the clock gates, as the trunk rule asks, and repairs slew
-alone in a fourth ECO round. Its development build (run record "Clock
-trunk through clock gates") ran `make signoff` in a clean clone beside
-the project folder with an empty build folder: the sign-off command
-passed 29 checks and failed only `rebuilt`, because `handoff/` then held
-the views of the f7fe88a build, and the own checks passed 9 of 9. With
-that build's views committed (ff0e3e5), `signoff run
-signoff/exact_match_table.toml -j 6` on the same build gave **SIGNOFF
-PASS** (30 passed; not applicable: frozen, antenna, levels, faults), exit
-0. Every figure below comes from that build.
-
-### Since release 1.0
-
-- The M6 and M7 supply straps are ladders of three minimum-width wires,
-  M8 is four times as dense, and every reserved track can carry a
-  minimum-width wire from die edge to die edge. The manufacturability
-  check measures the spacing beside every reserved track (item `reserved
-  spacing`), and a copy with one 0.16 um strap fails it.
-- The clock trunk is routed alone in five passes, the first three on the
-  middle track of each group of four. Short stray trunk nets between a
-  clock gate and its buffer are drawn by script, a pass with a router
-  violation runs again without the nets named in it, and the held trunk
-  carries keep-outs for the kit's line-end and corner rules while the
-  logic and the later trunk passes are routed. No router pass releases
-  the trunk.
-- The clock gates and the tree buffers above the last level are SLVT,
-  which takes insertion from about 358 ps to about 305 ps at SS.
-- Tree buffers that feed no other clock buffer and whose sinks spread
-  over 20 um or across an SRAM are split, so no leaf net crosses an SRAM.
-- The clock trunk reaches through clock gates: the net from a tree buffer
-  into a clock gate is trunk whenever a buffer follows the gate, and it is
-  routed in the trunk passes, held with keep-outs and measured by the
-  manufacturability check like the rest of the trunk.
-- A fourth ECO round repairs slew and capacitance alone and splits nets
-  whose long wire keeps a pin near the slew limit.
-- The filled copy has every reserved track filled from edge to edge and
-  its own run of the sign-off DRC, and the clock report runs on its
-  extraction too.
-- A second LEF abstract has the reserved tracks obstructed, for a chip
-  that lays its routes across the stage as pre-routes.
-
-The figures below come from the development build of 73769c6 (run
-record "Clock trunk through clock gates"), the sign-off figures from its
-SIGNOFF PASS run.
+The table gives the targets against that run; the last column names the
+check or report within it, and the CI row its own run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -192,9 +151,6 @@ The outline at RTL freeze is die 431.616 x 99.584 um (42,982 um2), core
 
 ## Open items
 
-- The run of record: `make signoff SIGNOFF_FLAGS=--record` from a clean
-  checkout of one commit with an empty build folder, then the release
-  run, have not been made on this flow.
 - The cut between logic columns 1 and 2 uses 89.9% of its free M4 and M6
   tracks at placement, over the aim of 60%. Global routing has no
   overflow there.
@@ -211,7 +167,7 @@ The outline at RTL freeze is die 431.616 x 99.584 um (42,982 um2), core
   by a test.
 - The fourth ECO round lists the pins near the slew limit once and splits
   the net each of them is on when it reaches it, so a net already split
-  can be split again at its far half (one net on the current build).
+  can be split again at its far half (one net in release 1.1).
 - The held trunk is rebuilt from its wires' segments and vias, without
   the router's small patch shapes, and the drawn short trunk nets use
   spacings taken from the kit's tables by hand, with M1 not checked. The
@@ -227,6 +183,31 @@ The outline at RTL freeze is die 431.616 x 99.584 um (42,982 um2), core
 - Figures for paths and power through the SRAMs are estimates, because
   the SRAM has a typical timing view only and no power data.
 
+## Release 1.1
+
+Release 1.1 is the layout of the run of record above. Against release
+1.0 it has:
+
+- M6 and M7 supply straps built as ladders of three minimum-width wires,
+  M8 four times as dense, and every reserved track able to carry a
+  minimum-width wire from die edge to die edge; the manufacturability
+  check measures the spacing beside every reserved track.
+- The clock trunk, from each clock pin through the clock gates to the
+  last buffer level, routed alone in five passes on M6 and M7 before the
+  logic and held with keep-outs while the logic and the ECO rounds are
+  routed: 1,378 trunk nets, none with a shape below M6 beyond pin access.
+- SLVT clock gates and tree buffers above the last level (insertion
+  305.7 ps at SS), and leaf nets split so that none crosses an SRAM.
+- A fourth ECO round for slew and capacitance alone, which splits nets
+  whose long wire keeps a pin near the slew limit.
+- A copy of the block with every reserved track filled, timed and checked
+  by the sign-off command, and a second LEF abstract with the reserved
+  tracks obstructed.
+
+The release run is `signoff run signoff/exact_match_table.toml --release`
+on the build of the run of record, with the checkout at the commit that
+adds that run's `runs/signoff.csv`; that commit is release 1.1.
+
 ## Release 1.0
 
 Release 1.0 is commit d0d1bc3. On the clean build of the run record
@@ -235,9 +216,10 @@ d0d1bc3 (which adds only `runs/signoff.csv` from that build's `--record`
 run, the documents and the SLVT clock gate's simulation model to
 fe7eb33), `signoff run signoff/exact_match_table.toml --release` gave
 SIGNOFF PASS with 30 checks passing (not applicable: frozen, antenna,
-levels, faults) in 1,026 s at `-j 6`. Its figures equal those in
-`runs/signoff.csv` (setup +19.1 ps, hold +6.8 ps, 87.2 mW, 48,975
-synthesized cells), and `rebuilt` passed: the text views in `handoff/`
+levels, faults) in 1,026 s at `-j 6`. Its figures equal those that
+the build's `--record` run wrote to `runs/signoff.csv` at d0d1bc3 (setup
++19.1 ps, hold +6.8 ps, 87.2 mW, 48,975 synthesized cells), and `rebuilt` passed: the text views in `handoff/`
 equal the views of that build. The run record gives each hand-off view's
-size and SHA-256 (`make handoff-manifest`). The project's own clock trunk
-rule stays open (section "Open items"); no sign-off item is pending.
+size and SHA-256 (`make handoff-manifest`). Its layout failed the
+project's own clock trunk rule and the reserved tracks beside the supply
+straps, which release 1.1 meets.
