@@ -163,3 +163,23 @@ corner's Liberty alone. The model check of this run reads a clock to
 ``result_valid`` rise of 424.8 ps in the slow model and 249.7 ps in the
 fast one, each within 2 ps of the block's own timing at that corner
 (426.5 and 250.8 ps).
+
+Release run
+-----------
+
+Commit 77f98d4 adds this run's ``runs/signoff.csv`` and the documents to
+234a589. With the clone brought to 77f98d4 and the build left as the run
+of record made it, ``signoff run signoff/exact_match_table.toml --release
+-j 6`` ran from 10:05:45 to 10:22:36 UTC (about 1,010 s; a CI run shared
+the machine for most of it):
+
+.. code-block:: text
+
+   PASS  rebuilt      10 of 10 items passed, 2 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS exact_match_table: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with exit status 0. Its report lists the same SHA-256 for the final
+database, the GDS, the synthesis netlist and every hand-off view as the
+run of record. Release 1.1 is commit 77f98d4.
+

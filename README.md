@@ -35,8 +35,9 @@ from a clean checkout of commit 234a589, with an empty build folder, gave
 faults, and record, which a `--record` run writes instead of comparing)
 and the project's own scripts passed 9 of 9, exit status 0, in 11,173 s
 (run record "Run of record for release 1.1"). `runs/signoff.csv` holds
-that run's figures. Release 1.1 is made from this build (section
-"Release 1.1"); release 1.0 is commit d0d1bc3 (section "Release 1.0").
+that run's figures. Release 1.1 is commit 77f98d4, whose release
+run on that build gave SIGNOFF PASS (section "Release 1.1"); release 1.0
+is commit d0d1bc3 (section "Release 1.0").
 No item is pending.
 
 The table gives the targets against that run; the last column names the
@@ -67,7 +68,7 @@ check or report within it, and the CI row its own run.
 | mutants caught | 85% of 30, 70% of 20 control | 100%, 100% | sign-off |
 | line and branch coverage | 90% | 99.47%, 99.06% | sign-off |
 | east-west wires at the worst macro-pair cut | under 60% of free tracks | 89.9% (column 1 to 2, at placement), no global-route overflow | placement cut report |
-| CI time | about 20 minutes | 15.2 minutes at 4 threads (15 passed, 0 failed) | `.ci/run` on a clean clone of 3d75650, empty HOME |
+| CI time | about 20 minutes | 13.6 minutes at 4 threads (15 passed, 0 failed), with the release run sharing the machine | `.ci/run` on a clean clone of 77f98d4, empty HOME |
 
 Every figure names its run. The run records in `runs/` give the tool
 lines behind them.
@@ -116,10 +117,10 @@ do not depend on each other run side by side in lanes sized so that no
 more than `THREADS` threads are busy, and every check after placement reads
 the database that the place step built. Each step keeps its log in
 `build/ci/`. The run ends with the time of each step and a line of the form
-`N passed, N failed`. It took 15.2 minutes at 4 threads on a clean clone
-of commit 3d75650 through `.ci/run` with an empty HOME (15 passed, 0
-failed), of which placement took 8.7 minutes, on an otherwise idle
-machine.
+`N passed, N failed`. It took 13.6 minutes (814 s) at 4 threads on a
+clean clone of commit 77f98d4 through `.ci/run` with an empty HOME (15
+passed, 0 failed), of which placement took 8.0 minutes, while the release
+run of the sign-off command shared the machine.
 
 ## RTL freeze
 
@@ -204,9 +205,15 @@ Release 1.1 is the layout of the run of record above. Against release
   by the sign-off command, and a second LEF abstract with the reserved
   tracks obstructed.
 
-The release run is `signoff run signoff/exact_match_table.toml --release`
-on the build of the run of record, with the checkout at the commit that
-adds that run's `runs/signoff.csv`; that commit is release 1.1.
+**Release 1.1 is commit 77f98d4**, which adds the run of record's
+`runs/signoff.csv` and documents to 234a589. On the build of the run of
+record, with the checkout at 77f98d4, `signoff run
+signoff/exact_match_table.toml --release -j 6` gave **SIGNOFF PASS** with
+30 checks passing (not applicable: frozen, antenna, levels, faults), exit
+0, in about 1,010 s; `record` passed 17 of 17 items against
+`runs/signoff.csv` and `rebuilt` 10 of 10 against the views in
+`handoff/`. The run record "Run of record for release 1.1" gives each
+hand-off view's size and SHA-256 (`make handoff-manifest`).
 
 ## Release 1.0
 
